@@ -335,6 +335,15 @@ Clock gating
 Root clock gates sit in the top: one per tile (tile enabled in the running shape, or run idle for
 none), one per activation bank, one for the weight path, one per loader, one for the collector and one
 for BIST.
+Each capture buffer repeats the collector's gate for its own pointers and counters.
+The other gates of the top each clock one group of registers inside a unit, such as a read register,
+a column repeater or a capture buffer entry.
+Every gate of the top takes its domain's clock (``clk`` or ``reg_clk``) directly, so no register or
+SRAM of the top sits behind more than one gate.
+A gate inside a unit has the enable of the unit's root gate ANDed into its own, unless its own enable
+already implies it, so its registers see exactly the edges that the two gates in series would pass.
+``tcu_wgt_buffer`` and ``tcu_broadcast`` therefore receive ``clk`` for their gates and the weight
+path's gated clock (``weight_clk``) for their other registers and the six weight macros.
 The lanes gate each pipeline stage by its valid bit, and synthesis gates every other register that
 has a load enable.
 Every gate's enable is ORed with its domain's reset, so gated registers receive their synchronous

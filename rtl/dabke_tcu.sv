@@ -313,8 +313,11 @@ module dabke_tcu (
     .gated_clk   (weight_clk)
   );
 
+  // The buffer and the broadcast clock their registers on weight_clk, and their own gates take clk
+  // directly so that the tree has one gate level.
   tcu_wgt_buffer u_wgt_buffer (
-    .clk                      (weight_clk),
+    .clk                      (clk),
+    .weight_clk               (weight_clk),
     .rst_n                    (wgt_buffer_reset_n),
     .scan_en                  (scan_en),
     .write_valid              (wgt_write_valid),
@@ -349,29 +352,31 @@ module dabke_tcu (
   logic [7:0][95:0]  tile_wgt_data;
 
   tcu_broadcast u_broadcast (
-    .clk               (weight_clk),
-    .rst_n             (broadcast_reset_n),
-    .scan_en           (scan_en),
-    .tile_enable       (run_tile_enable),
-    .act_request_valid (act_read_valid),
-    .act_request_bank  (act_read_bank),
-    .act_request_row   (act_read_address[2:0]),
-    .act_request_first (act_read_first),
-    .act_request_last  (act_read_last),
-    .bank0_data        (bank_data[0]),
-    .bank0_scale       (bank_scale[0]),
-    .bank1_data        (bank_data[1]),
-    .bank1_scale       (bank_scale[1]),
-    .wgt_request_valid (wgt_read_valid),
-    .wgt_data          (wgt_row_data),
-    .column_valid      (column_valid),
-    .column_data       (column_data),
-    .column_scale      (column_scale),
-    .column_row        (column_row),
-    .column_first      (column_first),
-    .column_last       (column_last),
-    .tile_wgt_valid    (tile_wgt_valid),
-    .tile_wgt_data     (tile_wgt_data)
+    .clk                (clk),
+    .weight_clk         (weight_clk),
+    .weight_gate_enable (weight_gate_enable),
+    .rst_n              (broadcast_reset_n),
+    .scan_en            (scan_en),
+    .tile_enable        (run_tile_enable),
+    .act_request_valid  (act_read_valid),
+    .act_request_bank   (act_read_bank),
+    .act_request_row    (act_read_address[2:0]),
+    .act_request_first  (act_read_first),
+    .act_request_last   (act_read_last),
+    .bank0_data         (bank_data[0]),
+    .bank0_scale        (bank_scale[0]),
+    .bank1_data         (bank_data[1]),
+    .bank1_scale        (bank_scale[1]),
+    .wgt_request_valid  (wgt_read_valid),
+    .wgt_data           (wgt_row_data),
+    .column_valid       (column_valid),
+    .column_data        (column_data),
+    .column_scale       (column_scale),
+    .column_row         (column_row),
+    .column_first       (column_first),
+    .column_last        (column_last),
+    .tile_wgt_valid     (tile_wgt_valid),
+    .tile_wgt_data      (tile_wgt_data)
   );
 
   // results

@@ -75,8 +75,10 @@ module tcu_act_bank (
 
   logic write_clk;
 
+  // The bank gate is open whenever the write or the read gate is enabled, so both take the ungated
+  // clock with their own enables.
   tcu_clock_gate u_write_gate (
-    .clk         (bank_clk),
+    .clk         (clk),
     .enable      (data_load | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (write_clk)
@@ -136,7 +138,7 @@ module tcu_act_bank (
   logic read_clk;
 
   tcu_clock_gate u_read_gate (
-    .clk         (bank_clk),
+    .clk         (clk),
     .enable      (read_pending_q | !rst_n),
     .test_enable (scan_en),
     .gated_clk   (read_clk)

@@ -1,5 +1,7 @@
 module tcu_broadcast (
   input  logic              clk,
+  input  logic              weight_clk,
+  input  logic              weight_gate_enable,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic [7:0]        tile_enable,
@@ -32,7 +34,7 @@ module tcu_broadcast (
   logic [2:0]      act_last_q;
   logic [2:0]      wgt_valid_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     if (!rst_n) begin
       act_valid_q <= 3'd0;
       wgt_valid_q <= 3'd0;
@@ -42,7 +44,7 @@ module tcu_broadcast (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     act_bank_q  <= {act_bank_q[1:0], act_request_bank};
     act_row_q   <= {act_row_q[1:0], act_request_row};
     act_first_q <= {act_first_q[1:0], act_request_first};
@@ -58,7 +60,7 @@ module tcu_broadcast (
   logic         root_first_q;
   logic         root_last_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     if (!rst_n) begin
       root_valid_q <= 1'b0;
     end else begin
@@ -66,9 +68,11 @@ module tcu_broadcast (
     end
   end
 
+  // The gates here take the ungated clock and include the weight gate's enable, so that their
+  // registers see only the edges of weight_clk without a second gate level in the tree.
   tcu_clock_gate u_root_gate (
     .clk         (clk),
-    .enable      (act_valid_q[2] | !rst_n),
+    .enable      ((act_valid_q[2] | !rst_n) & weight_gate_enable),
     .test_enable (scan_en),
     .gated_clk   (root_clk)
   );
@@ -94,7 +98,7 @@ module tcu_broadcast (
 
     assign column_load = root_valid_q & (tile_enable[2 * c] | tile_enable[2 * c + 1]);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge weight_clk) begin
       if (!rst_n) begin
         valid_q <= 1'b0;
       end else begin
@@ -104,7 +108,7 @@ module tcu_broadcast (
 
     tcu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (column_load | !rst_n),
+      .enable      ((column_load | !rst_n) & weight_gate_enable),
       .test_enable (scan_en),
       .gated_clk   (column_clk)
     );
@@ -137,7 +141,7 @@ module tcu_broadcast (
 
     assign near_load = wgt_valid_q[2] & tile_enable[t];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge weight_clk) begin
       if (!rst_n) begin
         near_valid_q <= 1'b0;
         far_valid_q  <= 1'b0;
@@ -149,7 +153,7 @@ module tcu_broadcast (
 
     tcu_clock_gate u_near_gate (
       .clk         (clk),
-      .enable      (near_load | !rst_n),
+      .enable      ((near_load | !rst_n) & weight_gate_enable),
       .test_enable (scan_en),
       .gated_clk   (near_clk)
     );
@@ -160,7 +164,7 @@ module tcu_broadcast (
 
     tcu_clock_gate u_far_gate (
       .clk         (clk),
-      .enable      (near_valid_q | !rst_n),
+      .enable      ((near_valid_q | !rst_n) & weight_gate_enable),
       .test_enable (scan_en),
       .gated_clk   (far_clk)
     );

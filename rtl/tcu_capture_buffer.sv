@@ -3,6 +3,7 @@ module tcu_capture_buffer #(
   parameter int LOOP = 5
 ) (
   input  logic         clk,
+  input  logic         clock_enable = 1'b1,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         write_valid,
@@ -22,6 +23,17 @@ module tcu_capture_buffer #(
   logic [COUNT_BITS-1:0]   count_q;
   logic [LOOP-1:0]         grant_q;
   logic [SUM_BITS-1:0]     reserved;
+  logic                    buffer_clk;
+
+  // buffer clock gate
+  // The collector passes its own gate's enable. Left unconnected, the port keeps the gate open, so the
+  // buffer also runs alone on a free clock.
+  tcu_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_clk)
+  );
 
   // entries, with one-hot pointers so that the head is a plain and-or select
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -30,7 +42,7 @@ module tcu_capture_buffer #(
 
     tcu_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((write_valid & write_select_q[i]) | !rst_n),
+      .enable      (((write_valid & write_select_q[i]) | !rst_n) & clock_enable),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -42,7 +54,7 @@ module tcu_capture_buffer #(
     assign entry[i] = data_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (!rst_n) begin
       write_select_q <= DEPTH'(1);
       read_select_q  <= DEPTH'(1);
@@ -76,7 +88,7 @@ module tcu_capture_buffer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (!rst_n) begin
       grant_q <= '0;
     end else begin
@@ -90,7 +102,7 @@ module tcu_capture_buffer #(
   // arbitrary. The flag has no load outside the assertion and is removed with it in synthesis.
   bit reset_seen = 1'b0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (!rst_n) begin
       reset_seen <= 1'b1;
     end

@@ -33,6 +33,8 @@ module tcu_collector (
   // kept open until the event pulses have cleared
   assign gate_enable = run_active | sent_q | overwrite_any_q | (|overwrite_pending) | !rst_n;
 
+  // The other gates of the collector take the ungated clock with this enable in theirs, so that their
+  // registers see only the edges of collector_clk without a second gate level in the tree.
   tcu_clock_gate u_gate (
     .clk         (clk),
     .enable      (gate_enable),
@@ -73,8 +75,8 @@ module tcu_collector (
     logic data_clk;
 
     tcu_clock_gate u_gate (
-      .clk         (collector_clk),
-      .enable      (tile_res_valid[t] | !rst_n),
+      .clk         (clk),
+      .enable      ((tile_res_valid[t] | !rst_n) & gate_enable),
       .test_enable (scan_en),
       .gated_clk   (data_clk)
     );
@@ -105,8 +107,8 @@ module tcu_collector (
       end
 
       tcu_clock_gate u_hop_gate (
-        .clk         (collector_clk),
-        .enable      (valid_q | !rst_n),
+        .clk         (clk),
+        .enable      ((valid_q | !rst_n) & gate_enable),
         .test_enable (scan_en),
         .gated_clk   (hop_clk)
       );
@@ -135,15 +137,16 @@ module tcu_collector (
       .DEPTH (4),
       .LOOP  (5 + 2 * HOPS)
     ) u_buffer (
-      .clk         (collector_clk),
-      .rst_n       (rst_n),
-      .scan_en     (scan_en),
-      .write_valid (write_valid),
-      .write_data  (arrive_data),
-      .pop         (row_taken & tile_enable[t]),
-      .not_empty   (not_empty[t]),
-      .head        (head[t]),
-      .ready       (grant)
+      .clk          (clk),
+      .clock_enable (gate_enable),
+      .rst_n        (rst_n),
+      .scan_en      (scan_en),
+      .write_valid  (write_valid),
+      .write_data   (arrive_data),
+      .pop          (row_taken & tile_enable[t]),
+      .not_empty    (not_empty[t]),
+      .head         (head[t]),
+      .ready        (grant)
     );
 
     // beats of the oldest group that has not been captured whole
@@ -246,8 +249,8 @@ module tcu_collector (
   end
 
   tcu_clock_gate u_out_gate (
-    .clk         (collector_clk),
-    .enable      (out_load | !rst_n),
+    .clk         (clk),
+    .enable      ((out_load | !rst_n) & gate_enable),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -265,8 +268,8 @@ module tcu_collector (
   end
 
   tcu_clock_gate u_skid_gate (
-    .clk         (collector_clk),
-    .enable      (skid_load | !rst_n),
+    .clk         (clk),
+    .enable      ((skid_load | !rst_n) & gate_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );

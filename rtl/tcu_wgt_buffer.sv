@@ -1,5 +1,6 @@
 module tcu_wgt_buffer (
   input  logic         clk,
+  input  logic         weight_clk,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         write_valid,
@@ -46,7 +47,7 @@ module tcu_wgt_buffer (
   assign east_load     = write_valid & (write_beat != 2'd0);
   assign east_low_load = write_valid & (write_beat == 2'd2);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge weight_clk) begin
     if (!rst_n) begin
       east_valid_q <= 1'b0;
     end else begin
@@ -54,6 +55,8 @@ module tcu_wgt_buffer (
     end
   end
 
+  // The weight gate is open whenever any gate of this buffer is enabled, so every gate here takes the
+  // ungated clock with its own enable.
   tcu_clock_gate u_east_gate (
     .clk         (clk),
     .enable      (east_load | !rst_n),
@@ -126,7 +129,7 @@ module tcu_wgt_buffer (
     assign data_load = bist_active ? bist_write : write_hit;
 
     // input register beside the macro, loaded by bist while it runs
-    always_ff @(posedge clk) begin
+    always_ff @(posedge weight_clk) begin
       if (!rst_n) begin
         chip_enable_q[i] <= 1'b0;
         write_enable_q   <= 1'b0;
@@ -139,7 +142,7 @@ module tcu_wgt_buffer (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge weight_clk) begin
       if (bist_active) begin
         address_q <= bist_address;
       end else begin
@@ -161,7 +164,7 @@ module tcu_wgt_buffer (
     end
 
     tcu_sram_256x128 u_sram (
-      .clk          (clk),
+      .clk          (weight_clk),
       .chip_enable  (chip_enable_q[i]),
       .write_enable (write_enable_q),
       .address      (address_q),
@@ -170,7 +173,7 @@ module tcu_wgt_buffer (
     );
 
     // read register
-    always_ff @(posedge clk) begin
+    always_ff @(posedge weight_clk) begin
       if (!rst_n) begin
         read_pending_q[i] <= 1'b0;
       end else begin
@@ -193,7 +196,7 @@ module tcu_wgt_buffer (
 
     assign read_data[128 * i +: 128] = read_data_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge weight_clk) begin
       if (!rst_n) begin
         mismatch_q[i] <= 1'b0;
       end else begin
