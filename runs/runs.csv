@@ -18,3 +18,4 @@ tile-09-eco,tcu_tile,eco,9365223,,,,,757,,,failed: incremental detailed route of
 signoff-tile-01,tcu_tile,signoff,46bb403,0.0229,0,0.0058,0,0,8817,58868,23 pass; gatesim (bench before reset) electrical (scan_out port buffers) routing (stale pending row) record failed; IR 0.38%; 34.3 mW at TT
 signoff-tile-02,tcu_tile,signoff,575c826,0.0229,0,0.0058,0,0,8817,58868,--record; 24 pass; gatesim fails from random start 3 on the capture buffer assertion
 signoff-tile-03,tcu_tile,signoff,b3c2b3b,0.0229,0,0.0058,0,0,8817,58868,SIGNOFF OPEN: 25 pass; open gatesim and electrical
+top-07-trunk,dabke_tcu,cts,b107f40,-0.2257,-30.87,0.008,,,,,tiles on an H-tree of their own (pins within 1.6 ps); stock spine tree 750-1000 ps deep behind nested gates; tiles aligned to spine mean 837 ps with 6 buffers; 14292 hold buffers; not routed

@@ -13,6 +13,9 @@ export PROJECT_DIR TOP_FLOW_DIR TOP_BUILD TOP_SDC
 SRAM_MASTERS = fakeram_256x128 fakeram7_256x32
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(m).lef) $(TILE_VIEWS)/tcu_tile.lef
 export ADDITIONAL_LIBS = $(foreach m,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib) $(TILE_VIEWS)/tcu_tile_slow.lib
+# the routed tile is merged into the top's GDS; the SRAMs have no layout in the kit (GDS_ALLOW_EMPTY)
+TILE_GDS ?= $(PROJECT_DIR)/build/tile/results/asap7/tcu_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 
 # corners
 export CORNER  = WC
@@ -67,7 +70,8 @@ export SCAN_NOT_LAST    = *stage1*
 
 # clock tree
 export CTS_BUF_LIST  = BUFx12_ASAP7_75t_SL
-export POST_CTS_TCL  = $(PROJECT_DIR)/flow/tile/cts_repair.tcl
+export PRE_CTS_TCL   = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL  = $(TOP_FLOW_DIR)/cts_post.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

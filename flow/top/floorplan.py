@@ -17,6 +17,9 @@ ACT_CHANNEL = 8.0
 PIN_MARGIN = 1.0
 BUMP_PITCH = 50.0
 BUMP_PAD = 16.0
+# place_macro moves a macro's origin up to the next multiple of this grid,
+# so the tile pitch is rounded down to it to keep each channel within TILE_CHANNEL
+MACRO_GRID = 0.048
 
 
 def microns(value):
@@ -68,7 +71,8 @@ die_height = snap_up((WEST_CHANNEL + 4 * tile_width + 3 * TILE_CHANNEL + EAST_MA
 die_width = 2 * die_height
 spine_low = tile_height
 spine_high = die_height - tile_height
-column_x = [WEST_CHANNEL + column * (tile_width + TILE_CHANNEL) for column in range(4)]
+tile_pitch = math.floor((tile_width + TILE_CHANNEL) / MACRO_GRID + 1e-9) * MACRO_GRID
+column_x = [snap_up(WEST_CHANNEL, MACRO_GRID) + column * tile_pitch for column in range(4)]
 
 (out_dir / "area.mk").write_text(
     f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}\n"

@@ -1,0 +1,347 @@
+# The tiles' clock branch of the top's tree.
+#
+# The stock tree builder clocks each tile's root gate like a register of the
+# spine and then delays the spine's own registers to the tile's arrival: the
+# first full tree (top-05-cts) reached the far tiles' pins at 580 ps and put
+# every flop of the unit between 755 and 1,075 ps. Here the eight tile gates
+# sit at their tiles' clock pins, leave the stock tree, and get a branch of
+# their own from the clock port: an H-tree of placed buffers (a second call of
+# the tree builder in one session, for those eight sinks alone, stopped on
+# CTS-0065). The branch is then delayed so that the tiles' registers arrive
+# with the spine's registers: tile pin arrival plus the mean of the view's
+# clock-tree paths equals the spine registers' mean arrival.
+
+namespace eval clock_tiles {
+  variable gates {}
+  variable buffer BUFx16f_ASAP7_75t_SL
+}
+
+proc clock_tiles::plain {name} {
+  return [string map {\\ ""} $name]
+}
+
+proc clock_tiles::find_inst {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [plain [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "clock_tiles: expected one instance matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+
+proc clock_tiles::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Each tile gate moves next to its tile's clock pin, the buffers that placement
+# put between the gate and the pin go, and the gate leaves the clock net, so that
+# the stock tree is built without it.
+proc clock_tiles::prepare {} {
+  variable gates
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gates {}
+  set removed 0
+  foreach tile [$block getInsts] {
+    if {[[$tile getMaster] getName] ne "tcu_tile"} {
+      continue
+    }
+    regexp {g_tile\[(\d+)\]} [plain [$tile getName]] -> index
+    set gate [find_inst "^g_tile\\\[$index\\\]\\.u_gate\\.u_icg\$"]
+    set pin [$tile findITerm clk]
+    set gclk [[$gate findITerm GCLK] getNet]
+
+    # buffers between the gate and the pin, each net with one load
+    set net [$pin getNet]
+    set chain {}
+    while {$net ne $gclk} {
+      if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
+        error "clock_tiles: net [$net getName] before tile $index has other loads"
+      }
+      set source [driver $net]
+      if {$source eq "" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+        error "clock_tiles: net [$net getName] before tile $index is not driven by a buffer"
+      }
+      lappend chain [$source getInst] $net
+      set net [[[$source getInst] findITerm A] getNet]
+    }
+    if {[llength $chain]} {
+      $pin disconnect
+      foreach {inst net} $chain {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+      }
+      $pin connect $gclk
+    }
+
+    # the gate beside the pin, on the spine side of the tile's edge
+    set box [$pin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [[$gate getMaster] getWidth] / 2}]
+    set core [$block getCoreArea]
+    set tile_box [$tile getBBox]
+    if {[$tile_box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+      set y [expr {[$tile_box yMin] - 3 * [[$gate getMaster] getHeight]}]
+    } else {
+      set y [expr {[$tile_box yMax] + 2 * [[$gate getMaster] getHeight]}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+
+    [$gate findITerm CLK] disconnect
+    lappend gates [$gate getName]
+  }
+  if {[llength $gates] != 8} {
+    error "clock_tiles: found [llength $gates] tile gates, not 8"
+  }
+  puts "clock_tiles: 8 tile gates beside their pins, $removed buffers removed between gates and pins"
+}
+
+proc clock_tiles::mean_arrival {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string equal -nocase $arrival -inf] || [string equal -nocase $arrival inf]} {
+      continue
+    }
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    error "clock_tiles: no clock arrival at [llength $pins] pins"
+  }
+  return [expr {$sum / $count}]
+}
+
+# the mean of the tile view's shortest and longest clock-tree paths, at the slow corner
+proc clock_tiles::tile_tree_mean {} {
+  set view ""
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    if {[string match *tcu_tile_slow.lib $lib]} {
+      set view $lib
+    }
+  }
+  if {$view eq ""} {
+    error "clock_tiles: no slow tile view in ADDITIONAL_LIBS"
+  }
+  set text [read [set channel [open $view]]]
+  close $channel
+  set values {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "clock_tiles: no ${kind}_clock_tree_path in $view"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
+}
+
+proc clock_tiles::spine_flops {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+    if {[regexp {^(DFF|SDF)} [[[$pin instance] cell] name]]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc clock_tiles::pin_of {cell port} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[string match */$port [get_full_name $pin]]} {
+      return $pin
+    }
+  }
+  error "clock_tiles: [get_full_name $cell] has no pin $port"
+}
+
+proc clock_tiles::tile_pins {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name == tcu_tile" *] {
+    lappend pins [pin_of $cell clk]
+  }
+  if {[llength $pins] != 8} {
+    error "clock_tiles: found [llength $pins] tile clock pins, not 8"
+  }
+  return $pins
+}
+
+proc clock_tiles::report {label} {
+  estimate_parasitics -placement
+  set spine [mean_arrival [spine_flops]]
+  set pins [tile_pins]
+  set tile [mean_arrival $pins]
+  set low inf
+  set high -inf
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  set tree [tile_tree_mean]
+  puts [format "clock_tiles %s: spine flops mean %.1f ps; tile pins %.1f to %.1f ps, mean %.1f; tile registers mean %.1f ps" \
+    $label $spine $low $high $tile [expr {$tile + $tree}]]
+  return [list $spine [expr {$tile + $tree}]]
+}
+
+# The branch, an H-tree of buffers at fixed places: from the clock port along the
+# band above the SRAMs to the spine's centre, from there to the middle of each
+# pair of columns, then to a buffer halfway between each column's two tile pins,
+# which drives both gates. Every gate sees the same number of buffers and nearly
+# the same wire. Hops of about 120 um on M5 gave the shortest delay: at 70 um a
+# stage took 43 ps, mostly the buffer's own.
+proc clock_tiles::add_buffer {name x y input} {
+  variable buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc clock_tiles::build {} {
+  variable gates
+  set block [ord::get_db_block]
+  if {![llength $gates]} {
+    foreach index {0 1 2 3 4 5 6 7} {
+      lappend gates [[find_inst "^g_tile\\\[$index\\\]\\.u_gate\\.u_icg\$"] getName]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set hop 120.0
+
+  # places, in microns
+  set pin_x {}
+  set upper_low inf
+  set lower_high -inf
+  set sram_high -inf
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq "tcu_tile"} {
+      set pin [[$inst findITerm clk] getBBox]
+      lappend pin_x [expr {round(([$pin xMin] + [$pin xMax]) / 2.0 / $dbu * 1000) / 1000.0}]
+      set core [$block getCoreArea]
+      if {[$box yMin] > ([$core yMin] + [$core yMax]) / 2} {
+        set upper_low [expr {min($upper_low, [$box yMin] / double($dbu))}]
+      } else {
+        set lower_high [expr {max($lower_high, [$box yMax] / double($dbu))}]
+      }
+    } elseif {[string match fakeram* $master]} {
+      set sram_high [expr {max($sram_high, [$box yMax] / double($dbu))}]
+    }
+  }
+  set columns [lsort -real -unique $pin_x]
+  if {[llength $columns] != 4} {
+    error "clock_tiles: tile clock pins in [llength $columns] columns, not 4"
+  }
+  set band [expr {($sram_high + $upper_low) / 2}]
+  set middle [expr {($upper_low + $lower_high) / 2}]
+  set port [$block findBTerm clk]
+  set box [$port getBBox]
+  set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set centre [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
+  set left [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
+  set right [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
+  puts [format "clock_tiles: columns %s, band at %.2f um, pins' middle at %.2f um" $columns $band $middle]
+
+  # port to the centre
+  set net [add_buffer clk_tiles_root 2.0 $port_y [$port getNet]]
+  set start 2.0
+  set hops [expr {int(ceil(($centre - $start) / $hop))}]
+  for {set i 1} {$i < $hops} {incr i} {
+    set net [add_buffer clk_tiles_trunk_$i [expr {$start + $i * ($centre - $start) / $hops}] $band $net]
+  }
+  set net [add_buffer clk_tiles_centre $centre $band $net]
+
+  # centre to the middle of each pair of columns, and on to each column's split
+  set count 0
+  foreach side {left right} pair {{0 1} {2 3}} {
+    set pair_net [add_buffer clk_tiles_$side [set $side] $band $net]
+    foreach column $pair {
+      set cx [lindex $columns $column]
+      set split [add_buffer clk_tiles_split_$column $cx $middle $pair_net]
+      foreach name $gates {
+        set gate [$block findInst $name]
+        set clock [$gate findITerm CLK]
+        set gate_box [$gate getBBox]
+        if {abs(([$gate_box xMin] + [$gate_box xMax]) / 2.0 / $dbu - $cx) < 5.0} {
+          $clock connect $split
+          incr count
+        }
+      }
+    }
+  }
+  if {$count != 8} {
+    error "clock_tiles: $count tile gates joined the branch, not 8"
+  }
+  global_connect
+  detailed_placement
+}
+
+# Delay whichever side is early by buffers ahead of its root: the tiles' branch
+# at the port, or the stock tree's root buffer.
+proc clock_tiles::align {} {
+  variable buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [report built] spine tile
+  set gap [expr {$spine - $tile}]
+  if {abs($gap) < 10} {
+    return
+  }
+  # the tiles' branch starts at its root buffer; the stock tree at every other load of the port's net
+  set port_net [[$block findBTerm clk] getNet]
+  if {$gap > 0} {
+    set side tiles
+    set loads [list [$block findInst clk_tiles_root]]
+  } else {
+    set side spine
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getInst] getName] ne "clk_tiles_root"} {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  # one buffer at a time, each measured, until the gap is under half a buffer
+  set added 0
+  for {set step 0} {$step < 20} {incr step} {
+    set first [lindex $loads 0]
+    set location [$first getLocation]
+    set net [[$first findITerm A] getNet]
+    set name clk_align_${side}_$step
+    set pins [lmap inst $loads {pin_of [get_cells [$inst getName]] A}]
+    insert_buffer -buffer_cell $buffer -net [$net getName] -load_pins $pins \
+      -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    # the new buffer drives the first load now, whatever name it was given
+    set added_net [[$first findITerm A] getNet]
+    $added_net setSigType CLOCK
+    set loads [list [[driver $added_net] getInst]]
+    incr added
+    lassign [report "$side +$added"] spine tile
+    set gap [expr {$side eq "tiles" ? $spine - $tile : $tile - $spine}]
+    if {$gap < 12} {
+      break
+    }
+  }
+  global_connect
+  detailed_placement
+}
