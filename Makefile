@@ -45,7 +45,7 @@ ci:
 # full sign-off from a clean checkout: both levels to GDS, the command, then the project's own checks
 .PHONY: signoff signoff-tile signoff-top tile-views
 
-tile-views: tile-final
+tile-views: tile-eco
 	$(MAKE) --no-print-directory tile-abstract ABSTRACT_SOURCE=6_final
 
 signoff-tile: tile-views

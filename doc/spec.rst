@@ -362,6 +362,15 @@ limit, and the port registers on both sides of a tile boundary see no skew of no
 SRAM clock pins are placed about 60 ps ahead of the registers that drive them, which covers the
 macros' 50 ps hold time without rows of hold buffers.
 
+The top's tree has two parts.
+The tree builder clocks the spine's registers, SRAMs and gates, and the eight tile gates sit beside
+their tiles' clock pins on a branch of their own: an H-tree of BUFx16f buffers from the clock port
+along the band above the SRAMs to the spine's centre, to the middle of each pair of columns and to a
+buffer halfway between each column's two tile pins, about 120 um a stage.
+After both are built, buffers at the root of the earlier part align the tiles' registers (pin
+arrival plus the mean of the tile view's clock-tree paths) with the mean of the spine's registers
+(``flow/top/clock_tiles.tcl``).
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -583,8 +592,13 @@ width                              2 x height            694.98 um
 height                             (4w + 55) / 2, rows   347.49 um
 spine                              height - 2h           132.57 um
 lane above the SRAMs               spine - 84            48.57 um
-column c west edge                 20 + c (w + 10)       20, 189.95, 359.90, 529.84 um
+column c west edge                 20 + c p              20.016, 189.936, 359.856, 529.776 um
+column pitch p                     w + 10, 48 nm grid    169.92 um
 =================================  ====================  ===================
+
+``place_macro`` moves a macro's origin up to the next multiple of 48 nm, so the column pitch is
+w + 10 rounded down to that grid and the first column starts at 20.016 um.
+Every channel between tiles is then 9.972 um.
 
 The two rows against each tile row are left empty, because the rails on a tile's edge lie in the
 tile's part of the power grid, which the core grid does not reach.
@@ -683,3 +697,12 @@ Each bump is a 16 um square pad over the three M9 straps of its column and is fe
 each of them, twelve points a bump.
 ``flow/top/power_sources.py`` writes these points from the built grid as the ``[power]`` sources of
 the top's sign-off configuration.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 238a0ac, the last change that the layout runs called for (one level of
+clock gating in the top, runs/top-07-trunk.rst).
+The tile's RTL has not changed since 40227a3.
+A later change to ``rtl/`` must name, in its commit message, the report, review finding or failing
+test that calls for it.

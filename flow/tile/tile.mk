@@ -47,16 +47,13 @@ tile-route: tile-cts
 tile-final: tile-route
 	$(TILE_ORFS) finish
 
-# ports that the scan stitch left without a buffer, mended on the routed database
-TILE_ECO_RESULTS := $(TILE_WORK)/results/asap7/tcu_tile/eco
+# setup misses left after routing, mended by swapping cells to their SLVT twins
+ECO_SETUP_MARGIN ?= 5
 tile-eco: tile-final
-	mkdir -p $(TILE_ECO_RESULTS)
-	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_ECO_RESULTS)/6_0_eco_in.odb
-	cp $(TILE_RESULTS)/6_1_fill.sdc $(TILE_ECO_RESULTS)/6_0_eco_in.sdc
-	cp $(TILE_RESULTS)/scan_chains.txt $(TILE_ECO_RESULTS)/scan_chains.txt
-	$(TILE_ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/tile/eco_ports.tcl RUN_LOG_NAME_STEM=6_0_eco \
-	  ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R
-	$(TILE_ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill_routed.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	$(TILE_ORFS) do-6_report do-gds
 
 # views for the top, one corner a session, from ABSTRACT_SOURCE
 ABSTRACT_SOURCE ?= 3_3_place_gp
