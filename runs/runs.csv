@@ -19,3 +19,6 @@ signoff-tile-01,tcu_tile,signoff,46bb403,0.0229,0,0.0058,0,0,8817,58868,23 pass;
 signoff-tile-02,tcu_tile,signoff,575c826,0.0229,0,0.0058,0,0,8817,58868,--record; 24 pass; gatesim fails from random start 3 on the capture buffer assertion
 signoff-tile-03,tcu_tile,signoff,b3c2b3b,0.0229,0,0.0058,0,0,8817,58868,SIGNOFF OPEN: 25 pass; open gatesim and electrical
 top-07-trunk,dabke_tcu,cts,b107f40,-0.2257,-30.87,0.008,,,,,tiles on an H-tree of their own (pins within 1.6 ps); stock spine tree 750-1000 ps deep behind nested gates; tiles aligned to spine mean 837 ps with 6 buffers; 14292 hold buffers; not routed
+tile-10-rebuild,tcu_tile,route,e955413,-0.0014,,0.0041,0,0,8804,,rebuilt with scan_out buffers from the stitch; 1413 hold buffers; detailed route 87 min at 6 threads; 0 violations
+signoff-tile-04,tcu_tile,signoff,e955413,-0.0014,-0.0014,0.0041,0,0,8804,,--record; 22 pass; fail slack (1 endpoint) and clock slew (5 pins 68.8 ps TT); port buffers and gatesim pass
+top-08-route,dabke_tcu,detailed route,e41d4d1,,,,0,29638,,,stopped: tree of top-05-cts; first run killed for memory beside the tile route; second run 29638 violations after iteration 0 (55 min at 8 threads)

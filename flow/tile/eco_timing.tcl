@@ -29,7 +29,7 @@ for {set round 0} {$round < 10} {incr round} {
   set changed 0
   foreach end $ends {
     foreach pin [[$end path] pins] {
-      set inst [$block findInst [get_full_name [$pin instance]]]
+      set inst [sta::sta_to_db_inst [$pin instance]]
       if {$inst eq "NULL" || [clock_driver $inst]} {
         continue
       }

@@ -50,7 +50,6 @@ tile-final: tile-route
 # setup misses left after routing, mended by swapping cells to their SLVT twins
 ECO_SETUP_MARGIN ?= 5
 tile-eco: tile-final
-	cp $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill_routed.odb
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
 	$(TILE_ORFS) do-6_report do-gds
