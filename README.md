@@ -13,9 +13,12 @@ The picture is the top after placement against the tile's own views (run top-03-
 The routed tile is in runs/tcu_tile_routed.png (run tile-08, metal layers M2 to M6).
 
 The design is not signed off.
-The tile is routed to GDS and its sign-off ends OPEN: 25 checks pass, and gate-level simulation
-and one electrical item are listed in signoff/pending (run signoff-tile-03).
-The top has its clock tree and a global route with no overflow; it is not routed in detail.
+The tile is routed to GDS; its sign-off at caf7da8 is listed in runs/signoff.csv, with one open
+item (one clock leaf over the slew limit, signoff/pending).
+The top is built again on the frozen RTL (one level of clock gating, 238a0ac) with the tiles on a
+clock branch of their own (top-09): it is placed, has its tree and is routed globally with no
+overflow, but it is not routed in detail, so neither its GDS nor its sign-off exists yet.
+The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze).
 
 ## Targets
 
