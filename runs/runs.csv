@@ -24,3 +24,4 @@ signoff-tile-04,tcu_tile,signoff,e955413,-0.0014,-0.0014,0.0041,0,0,8804,,--reco
 top-08-route,dabke_tcu,detailed route,e41d4d1,,,,0,29638,,,stopped: tree of top-05-cts; first run killed for memory beside the tile route; second run 29638 violations after iteration 0 (55 min at 8 threads)
 tile-11-eco,tcu_tile,eco,caf7da8,0.0244,0,,,,,,SLVT swap of 10 cells on the one setup path (-1.45 to +24.39 ps flow view); clock leaf split stopped: 753 violations after 40 min
 top-09-cts,dabke_tcu,cts,e955413,-0.0875,-30.03,0.008,0,,,,one gate level (RTL 238a0ac); tiles branch aligned +3 spine buffers; 6453 hold buffers; flat (estimate) setup -145.9 hold -31.3 FF insertion 680-886 skew 206; GRT 0 overflow repair -307.5 to -207.5
+signoff-tile-05,tcu_tile,signoff,caf7da8,0.0244,0,0.0041,0,0,8804,,SIGNOFF OPEN: 25 pass; open clocks (one leaf 68.8 ps slew at TT); insertion 273 ps skew 62 ps; IR 0.43%

@@ -8,8 +8,8 @@ tcu_tile,excepted_endpoints,0
 tcu_tile,exceptions,2
 tcu_tile,hold_slack_ns,0.004124
 tcu_tile,period_ns,1
-tcu_tile,power_mw,34.3352
-tcu_tile,setup_slack_ns,-0.001446
+tcu_tile,power_mw,34.3362
+tcu_tile,setup_slack_ns,0.024393
 tcu_tile,synth_cells,56696
 tcu_tile,timed_endpoints,37936
 tcu_tile,wire_length_um,289912
