@@ -54,3 +54,14 @@ Global routing ended with no overflow (M2 21.5%, M6 24.3%, M7 8.2%), and ``repai
 
   [WARNING RSZ-0062] Unable to repair all setup violations.
   [INFO RSZ-0046] Found 2500 endpoints with hold violations.
+
+Hold repair on the global-route parasitics then found 2,500 endpoints, led by the collector's
+capture of tile 1's results at -119.9 ps::
+
+  0    | -119.896 | -23181.5 | u_collector.g_tile[1].data_q[97]$_DFF_P_/D
+  1640 | -119.896 |  -7329.8 | u_collector.g_tile[1].data_q[97]$_DFF_P_/D
+
+It resized cells for about an hour without inserting a buffer, and its worst endpoint did not move,
+so no ``5_1_grt.odb`` had been written when the session's runs ended.
+The tiles' branch was aligned on placement parasitics, and the worst hold paths all cross a tile
+boundary, so the alignment should be repeated on the global route's parasitics before hold repair.

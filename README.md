@@ -43,7 +43,7 @@ from its clock tree are estimates.
 | tile power, workload | none | 34.3 mW at TT (11.6 sequential, 8.8 clock) | signoff-tile-05 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share, top-09-cts |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, 238a0ac |
-| scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342, top 7 x 1,903/1,904 and 64; 88,319 of 88,319 flops shifted through | make scan-shift-tile scan-shift-top, 2837929 |
+| scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342, top 7 x 1,905/1,906 and 64; 88,331 of 88,331 flops shifted through | make scan-shift-tile scan-shift-top on tile-10 and top-09-cts |
 | no control output unknown after reset | every control output | met at both levels (RTL, tile netlist) | make four-state, 238a0ac |
 | tile cells | 26,000 planned, 52,000 ceiling, 1.5 x after synthesis | 56,696 after synthesis, 58,705 routed without taps and fill | signoff-tile-05 |
 | top's own cells | 15,000 planned, 30,000 ceiling | 30,868 after synthesis, 45,934 after the tree without taps | top-09-cts |
