@@ -346,6 +346,10 @@ already implies it, so its registers see exactly the edges that the two gates in
 path's gated clock (``weight_clk``) for their other registers and the six weight macros.
 The lanes gate each pipeline stage by its valid bit, and synthesis gates every other register that
 has a load enable.
+The collector's output registers are the exception, because ``m_res_axis_tready`` arrives too late
+for a gate's enable.
+Their gate opens whenever a result beat is waiting, and ``m_res_axis_tready`` selects between the new
+beat and the held one on their data inputs.
 Every gate's enable is ORed with its domain's reset, so gated registers receive their synchronous
 reset.
 In ``shift`` mode ``scan_en`` opens every gate.

@@ -229,12 +229,11 @@ module tcu_collector (
   logic [255:0] skid_data_q;
   logic         skid_last_q;
   logic         out_load;
-  logic         skid_load;
+  logic [256:0] out_next;
   logic         out_clk;
   logic         skid_clk;
 
-  assign out_load  = !out_valid_q | result_ready;
-  assign skid_load = !out_load & take;
+  assign out_load = !out_valid_q | result_ready;
 
   always_ff @(posedge collector_clk) begin
     if (!rst_n) begin
@@ -248,28 +247,35 @@ module tcu_collector (
     end
   end
 
+  // result_ready comes too late for a gate enable, so the output gate opens for any waiting beat and
+  // out_load only selects between the new beat and the held one. The select is written as and-or to
+  // keep synthesis from turning it back into a gate enable.
   tcu_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      ((out_load | !rst_n) & gate_enable),
+    .enable      ((beat_valid | skid_valid_q | !rst_n) & gate_enable),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
+
+  assign out_next = skid_valid_q ? {skid_last_q, skid_data_q} : {beat_last, beat_data};
 
   always_ff @(posedge out_clk) begin
     if (!rst_n) begin
       out_last_q <= 1'b0;
     end else begin
-      out_last_q <= skid_valid_q ? skid_last_q : beat_last;
+      out_last_q <= (out_load & out_next[256]) | (!out_load & out_last_q);
     end
   end
 
   always_ff @(posedge out_clk) begin
-    out_data_q <= skid_valid_q ? skid_data_q : beat_data;
+    out_data_q <= ({256{out_load}} & out_next[255:0]) | ({256{!out_load}} & out_data_q);
   end
 
+  // The skid entry also loads on a take that goes straight to the output register. skid_valid_q is
+  // cleared on that edge, and the entry is read only while skid_valid_q is set.
   tcu_clock_gate u_skid_gate (
     .clk         (clk),
-    .enable      ((skid_load | !rst_n) & gate_enable),
+    .enable      ((take | !rst_n) & gate_enable),
     .test_enable (scan_en),
     .gated_clk   (skid_clk)
   );
