@@ -710,3 +710,5 @@ clock gating in the top, runs/top-07-trunk.rst).
 The tile's RTL has not changed since 40227a3.
 A later change to ``rtl/`` must name, in its commit message, the report, review finding or failing
 test that calls for it.
+One change has been made since: 29e879a takes ``m_res_axis_tready`` off the collector's gate enables,
+as top-09-cts calls for. It has not been through a layout run yet.

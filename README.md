@@ -18,7 +18,8 @@ slew limit (run signoff-tile-05).
 The top is built again on the frozen RTL (one level of clock gating, 238a0ac) with the tiles on a
 clock branch of their own (top-09): it is placed, has its tree and is routed globally with no
 overflow, but it is not routed in detail, so neither its GDS nor its sign-off exists yet.
-The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze).
+The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and one change has been made since for a
+report (29e879a, the result stream's ready off two gate enables), which no layout run has seen yet.
 
 ## Targets
 
@@ -54,7 +55,8 @@ from its clock tree are estimates.
 The tile's sign-off ends OPEN with one item: one clock leaf net of lane 0 reaches 68.8 ps of slew
 at TT on five pins, against 60 ps (runs/tile-11-eco.rst).
 The top misses timing at the enables of the collector's output and skid gates, which depend on
-`m_res_axis_tready` in the same cycle, and misses the clock plan, because the tree builder balances
+`m_res_axis_tready` in the same cycle (the RTL of 29e879a removes that dependence and has not been
+laid out), and misses the clock plan, because the tree builder balances
 the spine's 105 gates as macro sinks with their subtrees (runs/top-09-cts.rst).
 Its detailed routing, GDS and sign-off are not done: a route of the earlier top stopped at 29,638
 violations after its first iteration (runs/top-08-route.rst).
