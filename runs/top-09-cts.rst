@@ -61,7 +61,7 @@ capture of tile 1's results at -119.9 ps::
   0    | -119.896 | -23181.5 | u_collector.g_tile[1].data_q[97]$_DFF_P_/D
   1640 | -119.896 |  -7329.8 | u_collector.g_tile[1].data_q[97]$_DFF_P_/D
 
-It resized cells for about an hour without inserting a buffer, and its worst endpoint did not move,
-so no ``5_1_grt.odb`` had been written when the session's runs ended.
+It resized cells for about 90 minutes without inserting a buffer and had reached -85.9 ps (TNS
+-5.9 ns) when the session's runs ended, so no ``5_1_grt.odb`` was written.
 The tiles' branch was aligned on placement parasitics, and the worst hold paths all cross a tile
 boundary, so the alignment should be repeated on the global route's parasitics before hold repair.
