@@ -61,7 +61,14 @@ capture of tile 1's results at -119.9 ps::
   0    | -119.896 | -23181.5 | u_collector.g_tile[1].data_q[97]$_DFF_P_/D
   1640 | -119.896 |  -7329.8 | u_collector.g_tile[1].data_q[97]$_DFF_P_/D
 
-It resized cells for about 90 minutes without inserting a buffer and had reached -85.9 ps (TNS
--5.9 ns) when the session's runs ended, so no ``5_1_grt.odb`` was written.
+It resized cells for 100 minutes, inserted six buffers and stopped at -76.4 ps::
+
+  final | 0 | 6 | 0 | +0.2% | -76.400 | -3600.178 | u_collector.g_tile[1].data_q[37]$_DFF_P_/D
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The step took three hours in all and wrote ``5_1_grt.odb``, whose report reads -238.7 ps of setup and
+-10.6 ns of TNS.
+Detailed routing started from it at the end of the session (776 violations at 10% of the first
+iteration) and was stopped with the session, so the top has no GDS yet.
 The tiles' branch was aligned on placement parasitics, and the worst hold paths all cross a tile
 boundary, so the alignment should be repeated on the global route's parasitics before hold repair.
