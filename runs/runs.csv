@@ -26,3 +26,4 @@ tile-11-eco,tcu_tile,eco,caf7da8,0.0244,0,,,,,,SLVT swap of 10 cells on the one 
 top-09-cts,dabke_tcu,cts,e955413,-0.0875,-30.03,0.008,0,,,,one gate level (RTL 238a0ac); tiles branch aligned +3 spine buffers; 6453 hold buffers; flat (estimate) setup -145.9 hold -31.3 FF insertion 680-886 skew 206; GRT 0 overflow repair -307.5 to -207.5
 signoff-tile-05,tcu_tile,signoff,caf7da8,0.0244,0,0.0041,0,0,8804,,SIGNOFF OPEN: 25 pass; open clocks (one leaf 68.8 ps slew at TT); insertion 273 ps skew 62 ps; IR 0.43%
 top-09-grt,dabke_tcu,global route,e955413,-0.2387,-10.57,-0.0764,0,,,,0 overflow; repair_design 2979 buffers; setup repair -307.5 to -207.5 ps at the skid gate; hold repair -119.9 to -76.4 ps in 100 min; 3 h in all; detailed route started and stopped with the session
+top-10-cts,dabke_tcu,cts,74def5a,-0.0787,-30.04,-0.1256,,,,,RTL 29e879a; stopped at the tree; hold repair stalled on scan_en to the reset synchronizer (226 buffers); flat (estimate) setup -80.7 SS hold -27.9 SS -59.9 FF insertion 676-900 spread 225
