@@ -11,6 +11,9 @@ TILE_CHANNEL = 10.0
 EAST_MARGIN = 5.0
 ROW_HEIGHT = 0.27
 EDGE_ROWS = 2
+# The SRAMs' first pins lie at their lower edge on M4; with the macros flush on the tiles' edge the
+# router ran those wires along the tile's obstruction and left spacing violations (top-11-route).
+SRAM_CLEARANCE_ROWS = 4
 PIN_CLEARANCE = 1.0
 WEIGHT_CHANNEL = 12.0
 ACT_CHANNEL = 8.0
@@ -113,7 +116,7 @@ for gap, items in enumerate(groups):
     x = (zone_low + zone_high - sum(widths)) / 2
     for item, width in zip(items, widths):
         if not isinstance(item, float):
-            y = spine_low
+            y = spine_low + SRAM_CLEARANCE_ROWS * ROW_HEIGHT
             for inst, orient in item:
                 height = microns(inst.getMaster().getHeight())
                 lines.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} "
