@@ -27,3 +27,5 @@ top-09-cts,dabke_tcu,cts,e955413,-0.0875,-30.03,0.008,0,,,,one gate level (RTL 2
 signoff-tile-05,tcu_tile,signoff,caf7da8,0.0244,0,0.0041,0,0,8804,,SIGNOFF OPEN: 25 pass; open clocks (one leaf 68.8 ps slew at TT); insertion 273 ps skew 62 ps; IR 0.43%
 top-09-grt,dabke_tcu,global route,e955413,-0.2387,-10.57,-0.0764,0,,,,0 overflow; repair_design 2979 buffers; setup repair -307.5 to -207.5 ps at the skid gate; hold repair -119.9 to -76.4 ps in 100 min; 3 h in all; detailed route started and stopped with the session
 top-10-cts,dabke_tcu,cts,74def5a,-0.0787,-30.04,-0.1256,,,,,RTL 29e879a; stopped at the tree; hold repair stalled on scan_en to the reset synchronizer (226 buffers); flat (estimate) setup -80.7 SS hold -27.9 SS -59.9 FF insertion 676-900 spread 225
+top-11-route,dabke_tcu,detailed route,e955413,-0.2096,-3.206,,0,57,,,route of top-09-grt; first run (11 threads) killed for memory at 49 GB in the stubborn-tiles iteration after 2 h 05; second run DETAILED_ROUTE_END_ITERATION=7 at 14 threads: 57 violations; finish and GDS written
+signoff-top-01,dabke_tcu,signoff,3e315ae,-0.2096,,-0.1927,0,57,,53322,SIGNOFF FAIL in three parts on RTL 238a0ac layout; fail electrical gatesim ir lvs (structure and crossings fixed since); open slack clocks routing levels; drc PASS; IR 9.88%; clock slew 290.8 ps TT; power 397.5 mW

@@ -99,6 +99,10 @@ $(FLAT_OUT)/settings.txt: flat-settings
 # One session for each mode and corner gives both reports. Missing inputs are left to the script to name.
 flat_mode = $(word 1,$(subst -, ,$(1)))
 flat_corner = $(word 2,$(subst -, ,$(1)))
+# sign-off names its extracted parasitics by corner (SS.spef, FF.spef); views from a database use slow and fast
+flat_signoff_spef_slow = SS
+flat_signoff_spef_fast = FF
+flat_spef = $(if $(1),$(call flat_corner,$(2)),$(flat_signoff_spef_$(call flat_corner,$(2))))
 $(FLAT_OUT)/%/session.done: $(FLAT_OUT)/settings.txt $(if $(FLAT_TILE_DB),$(FLAT_TILE_VIEWS)/layout/final.v) \
     $(if $(FLAT_TOP_DB),$(FLAT_TOP_VIEWS)/layout/final.v) \
     $(wildcard $(FLAT_TILE_VIEWS)/layout/final.v $(FLAT_TOP_VIEWS)/layout/final.v $(FLAT_TILE_PARASITICS)/*.spef \
@@ -110,8 +114,8 @@ $(FLAT_OUT)/%/session.done: $(FLAT_OUT)/settings.txt $(if $(FLAT_TILE_DB),$(FLAT
 	  FLAT_TOP=dabke_tcu FLAT_TILE_MASTER=tcu_tile FLAT_TILE_COUNT=8 FLAT_SCAN_ENABLE=scan_en \
 	  FLAT_LIBS='$(FLAT_LIBS_$(call flat_corner,$*))' FLAT_SDC=constraints/dabke_tcu.$(call flat_mode,$*).sdc \
 	  FLAT_TILE_NETLIST=$(FLAT_TILE_VIEWS)/layout/final.v FLAT_TOP_NETLIST=$(FLAT_TOP_VIEWS)/layout/final.v \
-	  FLAT_TILE_SPEF=$(FLAT_TILE_PARASITICS)/$(call flat_corner,$*).spef \
-	  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(call flat_corner,$*).spef \
+	  FLAT_TILE_SPEF=$(FLAT_TILE_PARASITICS)/$(call flat_spef,$(FLAT_TILE_DB),$*).spef \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(call flat_spef,$(FLAT_TOP_DB),$*).spef \
 	  FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) FLAT_SKEW_PS=$(FLAT_SKEW_PS) \
 	  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(@D)/session.log 2>&1 \
 	  || { grep -E '^(FAIL|Error)' $(@D)/session.log; echo "flat session $* did not finish, see $(@D)/session.log"; exit 1; }

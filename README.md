@@ -15,11 +15,14 @@ The routed tile is in runs/tcu_tile_routed.png (run tile-10 with tile-11-eco, me
 The design is not signed off.
 The tile is routed to GDS, and its sign-off ends OPEN with one open item, a clock leaf over the
 slew limit (run signoff-tile-05).
-The top is built again on the frozen RTL (one level of clock gating, 238a0ac) with the tiles on a
-clock branch of their own (top-09): it is placed, has its tree and is routed globally with no
-overflow, but it is not routed in detail, so neither its GDS nor its sign-off exists yet.
+The top of top-09 (RTL 238a0ac, one level of clock gating, the tiles on a clock branch of their own)
+is routed in detail with 57 router violations left, filled and written to GDS (top-11-route), and its
+first sign-off fails (signoff-top-01): setup -209.6 ps at SS, hold -39.0 ps at FF, clock slew and
+port skew of the stock spine tree, 528 slow data pins, 9.9% IR drop, two shorts, and a netlist
+simulation stopped by the tile's assertions before reset reaches it; drc passes.
 The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and one change has been made since for a
-report (29e879a, the result stream's ready off two gate enables), which no layout run has seen yet.
+report (29e879a, the result stream's ready off two gate enables); it was laid out to the clock
+tree only (top-10-cts).
 
 ## Targets
 
@@ -33,12 +36,13 @@ from its clock tree are estimates.
 | core clock at SS, tile | 1.0 GHz | +24.4 ps setup at SS, +4.1 ps hold at FF, every mode and corner, routed and extracted | signoff-tile-05, caf7da8 (tile-10 with tile-11-eco) |
 | core clock at SS, top (tree) | 1.0 GHz | -87.5 ps after the tree in the flow's view; -145.9 ps setup at SS and -31.3 ps hold at FF flat (estimates, miss) | top-09-cts, e955413 |
 | core clock at SS, top (global route) | 1.0 GHz | -207.5 ps after repair at the collector's skid gate enable (estimate, miss) | top-09-cts |
+| core clock at SS, top (routed) | 1.0 GHz | -209.6 ps setup at SS, -39.0 ps hold at FF (func), -192.7 ps hold in shift, extracted (miss) | signoff-top-01, top-11-route |
 | tile utilization | 58% | 53.3% of the core after routing | make tile-floorplan-check, top-09-cts |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-09-cts |
 | clock insertion delay | at most 600 ps | tile alone 273 ps at SS; the whole unit 680 to 886 ps flat (estimate, miss) | signoff-tile-05; top-09-cts |
 | clock skew | within 100 ps | tile alone 62 ps; the whole unit 206 ps flat (estimate, miss) | signoff-tile-05; top-09-cts |
 | SLVT share at each level | at most 28% | tile 8.5% (routed), top 8.5% (tree) | make slvt-share, top-09-cts |
-| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.43% (VDD), 0.38% (VSS) at the workload's power; top not measured | signoff-tile-05 |
+| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.43% (VDD), 0.38% (VSS); top 9.88% (VDD), 9.18% (VSS) at the workload's power (miss) | signoff-tile-05; signoff-top-01 |
 | idle standard-cell power | at most 15% of full load | 3.3% (12.4 of 369.1 mW at TT, estimate) | make power-ratios on top-09-cts, e955413 |
 | two of eight tiles busy | at most 40% of full load | 30.6% (112.8 mW, estimate) | make power-ratios on top-09-cts, e955413 |
 | tile power, workload | none | 34.3 mW at TT (11.6 sequential, 8.8 clock) | signoff-tile-05 |
@@ -54,12 +58,11 @@ from its clock tree are estimates.
 
 The tile's sign-off ends OPEN with one item: one clock leaf net of lane 0 reaches 68.8 ps of slew
 at TT on five pins, against 60 ps (runs/tile-11-eco.rst).
-The top misses timing at the enables of the collector's output and skid gates, which depend on
-`m_res_axis_tready` in the same cycle (the RTL of 29e879a removes that dependence and has not been
-laid out), and misses the clock plan, because the tree builder balances
-the spine's 105 gates as macro sinks with their subtrees (runs/top-09-cts.rst).
-Its detailed routing, GDS and sign-off are not done: a route of the earlier top stopped at 29,638
-violations after its first iteration (runs/top-08-route.rst).
+The top's first sign-off (runs/signoff-top-01.rst) fails electrical, gatesim, ir and lvs, and is
+open on slack, clocks, routing and levels; the crossings and structure entries it asked for are in
+signoff/dabke_tcu.toml since.
+The stock tree of the spine sets most of what the top misses (runs/top-10-cts.rst).
+The routed top is in runs/dabke_tcu_routed.png, where the M8 and M9 straps cover the die.
 The open items are listed in signoff/pending.
 
 ## Tools
