@@ -144,7 +144,7 @@ flat-clock: $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/$(session)/session.do
 flat-timing-bad:
 	rm -rf $(LAYOUT_CHECKS_OUT)/flat-missing-spef
 	$(call expect_failure,$(MAKE) --no-print-directory flat-timing FLAT_OUT=$(LAYOUT_CHECKS_OUT)/flat-missing-spef \
-	  FLAT_SESSIONS=func-slow FLAT_TILE_PARASITICS=$(LAYOUT_CHECKS_OUT)/no-parasitics,^FAIL flat_timing func slow: missing .*no-parasitics/slow.spef)
+	  FLAT_SESSIONS=func-slow FLAT_TILE_PARASITICS=$(LAYOUT_CHECKS_OUT)/no-parasitics,^FAIL flat_timing func slow: missing .*no-parasitics/(slow|SS).spef)
 
 flat-clock-bad:
 	rm -rf $(LAYOUT_CHECKS_OUT)/flat-tight-skew
