@@ -50,3 +50,17 @@ Diagnosis and next steps
   needs more straps over the spine, or bumps there.
 - routing and lvs: the two shorts are among the router's 57 violations; the SRAMs' bit-0 spacing is
   addressed by 3e315ae (SRAMs four rows off the tiles' edge), the M3 rail contacts are not.
+
+Flat checks on this layout
+--------------------------
+``make flat-timing flat-clock`` over the routed top and the eight tiles, with sign-off's extracted
+parasitics of both levels (SS and FF), all four sessions FAIL:
+
+=============  ===============  =================  ==========================
+session        setup worst      hold worst         clock, every flop
+=============  ===============  =================  ==========================
+func, SS       -209.6 ps        -39.2 ps           627.0 to 847.7 ps (220.7)
+func, FF       +95.3 ps         -31.7 ps           409.8 to 578.6 ps (168.8)
+shift, SS      +114.3 ps        -160.5 ps          as func
+shift, FF      +468.4 ps        -124.3 ps          as func
+=============  ===============  =================  ==========================

@@ -39,8 +39,8 @@ from its clock tree are estimates.
 | core clock at SS, top (routed) | 1.0 GHz | -209.6 ps setup at SS, -39.0 ps hold at FF (func), -192.7 ps hold in shift, extracted (miss) | signoff-top-01, top-11-route |
 | tile utilization | 58% | 53.3% of the core after routing | make tile-floorplan-check, top-09-cts |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-09-cts |
-| clock insertion delay | at most 600 ps | tile alone 273 ps at SS; the whole unit 680 to 886 ps flat (estimate, miss) | signoff-tile-05; top-09-cts |
-| clock skew | within 100 ps | tile alone 62 ps; the whole unit 206 ps flat (estimate, miss) | signoff-tile-05; top-09-cts |
+| clock insertion delay | at most 600 ps | tile alone 273 ps at SS; the whole unit 627 to 848 ps flat, routed and extracted (miss) | signoff-tile-05; make flat-clock on top-11-route |
+| clock skew | within 100 ps | tile alone 62 ps; the whole unit 220.7 ps flat, routed and extracted (miss) | signoff-tile-05; make flat-clock on top-11-route |
 | SLVT share at each level | at most 28% | tile 8.5% (routed), top 8.5% (tree) | make slvt-share, top-09-cts |
 | static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.43% (VDD), 0.38% (VSS); top 9.88% (VDD), 9.18% (VSS) at the workload's power (miss) | signoff-tile-05; signoff-top-01 |
 | idle standard-cell power | at most 15% of full load | 3.3% (12.4 of 369.1 mW at TT, estimate) | make power-ratios on top-09-cts, e955413 |
