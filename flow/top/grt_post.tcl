@@ -1,11 +1,17 @@
 # Hold buffers from the timing repair after global routing stood at their drivers' end and drove
 # registers up to 65 um away at up to 1.3 ns of slew (signoff-top-01), so slew and capacitance are
-# repaired once more after it.
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# repaired once more after it. The repair reads every net (about 50 minutes at this size), so it runs
+# only where the global route's parasitics show a slew or capacitance miss.
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts "grt_post: $slew_misses slew and $capacitance_misses capacitance misses after the timing repair"
+if {$slew_misses + $capacitance_misses > 0} {
+  global_route -start_incremental
+  repair_design_helper
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
