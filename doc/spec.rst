@@ -611,6 +611,14 @@ Every standard cell sits in the spine.
 Rows exist only there, and hard placement blockages cover the west channel, the tile channels and the
 east margin beside the tiles.
 
+The top's signals route on M2 to M8 and its clock on M6 to M8.
+The tiles block M1 to M6, so M7 (upright) and M8 (across, between the M8 supply straps) are the only
+layers over them.
+With M7 as the top layer every horizontal wire stayed in the spine: global routing took 1.668 m of
+wire for 1.135 m of placement HPWL and moved the flops' clock arrivals by up to +399 ps from the
+placement estimate; with M8 open it took 1.402 m, and the arrivals stayed within -44 to +36 ps
+(run top-13-grt).
+
 Tiles
 ~~~~~
 
