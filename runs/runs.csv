@@ -35,4 +35,4 @@ top-12-grt,dabke_tcu,global route,cc12f1e,,,,11,,,,failed: 11 overflows in the s
 tile-12-rebuild,tcu_tile,route,a816303,0.0457,,0.0031,0,0,8804,,rebuilt from the tree with clock leaves moved to their registers (9 moved 3 split); detailed route 72 min at 8 threads 0 violations; SLVT ECO
 signoff-tile-06,tcu_tile,signoff,2ea45bd,0.0457,0,0.0056,0,0,8804,,SIGNOFF PASS: 26 pass; worst clock slew 34.8 ps TT; first run failed only on the stale pending row of the old leaf
 top-13-cts,dabke_tcu,cts,5005667,0.0009,-29.61,0.008,,,,,grid halo below SRAMs and strip rows removed; signed-off tile views; flat (estimate) setup -13.6 SS hold -1.0 FF shift hold -74.3; every flop 640-743 ps spread 103.6; scan shift pass 88331 flops
-top-13-grt,dabke_tcu,global route,5005667,,,,0,,,,0 overflow after 28 min (top4 kept 11); repair after global routing not finished when recorded
+top-13-grt,dabke_tcu,global route,4695a6c,-0.1069,-28.11,-0.2069,0,,,,0 overflow (21 min) but repair stalled and stopped by hand: setup -302 to -107 ps (385 ends); 2435 hold ends; hold WNS -206.9 after 2270 passes; clock arrivals +17 to +399 ps over the placement estimate; M7 top layer; wire 1.668 m for 1.135 m HPWL
