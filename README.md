@@ -7,9 +7,10 @@ Eight copies of the hardened tile `tcu_tile` (four lanes each) sit under the top
 holds twelve SRAM macros, the loaders, the sequencer, the broadcast and the result collector.
 The unit peaks at 1,024 dense-equivalent MACs per cycle.
 
-![Top level after its clock tree: eight tiles (grey), twelve SRAMs (blue), spine logic (red)](runs/dabke_tcu_placed.png)
+![Top level after its global route: eight tiles (grey), twelve SRAMs (blue), spine logic (red)](runs/dabke_tcu_placed.png)
 
-The picture is the top after its clock tree, against the routed tile's views (run top-09-cts).
+The picture is the top after its global route and repair, against the signed-off tile's views (run
+top-14-grt), drawn by flow/top/plot_placement.py.
 The routed tile is in runs/tcu_tile_routed.png (run tile-12-rebuild, metal layers M2 to M6).
 
 The design is not signed off.
