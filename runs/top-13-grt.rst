@@ -70,6 +70,6 @@ Fix
 
 ``flow/top/config.mk``: MAX_ROUTING_LAYER = M8 and MIN_CLK_ROUTING_LAYER = M6, applied again before
 global routing by ``flow/top/grt_pre.tcl`` (the platform's layer script), so that this database,
-whose layers were set at its floorplan, takes them too (b469cac).
+whose layers were set at its floorplan, takes them too (b9535dc).
 The non-default rules are kept.
 The global route of top5 with these layers is run top-14-grt.

@@ -1,7 +1,7 @@
 top-14-grt: global route of top5 with M8 open, repaired to setup -63.3 ps and hold +5.9 ps
 ==========================================================================================
 
-The tree of top-13-cts (top5's ``4_cts.odb``) was routed globally again at eight threads at b469cac:
+The tree of top-13-cts (top5's ``4_cts.odb``) was routed globally again at eight threads at b9535dc:
 signals on M2 to M8, the clock on M6 to M8 (``flow/top/grt_pre.tcl``), then the flow's repair and
 ``flow/top/grt_post.tcl`` (66b963c, 10b1a69). The whole step took 65 min 2 s, peak 3.9 GB::
 

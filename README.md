@@ -48,7 +48,7 @@ from its clock tree are estimates.
 | sustained throughput, K = 1,024 GEMM | at least 921.6 MACs per cycle | 933.94 (8,982 cycles) | bench workload, 238a0ac and signoff-tile-05 |
 | core clock at SS, tile | 1.0 GHz | +45.7 ps setup at SS, +5.6 ps hold, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-06 (tile-12-rebuild) |
 | core clock at SS, top (tree) | 1.0 GHz | +0.9 ps after repair in the flow's view with the project's spine tree; flat -13.6 ps setup at SS, -1.0 ps hold at FF, -74.3 ps hold in shift (estimates, miss) | top-13-cts, 5005667 |
-| core clock at SS, top (global route) | 1.0 GHz | -63.3 ps setup on 2 endpoints (the configuration gate's enable) and +5.9 ps hold after repair, with M8 open to signals (estimate, miss); with M7 as the top layer the repair stalled at -106.9 ps and -206.9 ps | top-14-grt, b469cac; top-13-grt, 4695a6c |
+| core clock at SS, top (global route) | 1.0 GHz | -63.3 ps setup on 2 endpoints (the configuration gate's enable) and +5.9 ps hold after repair, with M8 open to signals (estimate, miss); with M7 as the top layer the repair stalled at -106.9 ps and -206.9 ps | top-14-grt, b9535dc; top-13-grt, 4695a6c |
 | core clock at SS, top (routed) | 1.0 GHz | -209.6 ps setup at SS, -39.0 ps hold at FF (func), -192.7 ps hold in shift, extracted (miss) | signoff-top-01, top-11-route |
 | tile utilization | 58% | 53.3% of the core after routing | make tile-floorplan-check, top-09-cts |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-09-cts |
