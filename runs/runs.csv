@@ -40,3 +40,4 @@ top-14-grt,dabke_tcu,global route,b9535dc,-0.0633,-0.2466,0.0059,0,,,,M8 open to
 top-15-grt,dabke_tcu,global route,cdb536b,-0.0159,,0.0080,0,,,,M7 top layer again with no track reduction on M4-M7 and the clock on M6-M7: 0 overflow in 9 min; wire 1.427 m (1.668 with 0.25); 823 slew buffers; setup -15.9 ps and hold +8.0 ps after repair (flow view estimates); reset ports' shift hold met
 top-15-route,dabke_tcu,route,42e2ea2,-0.0255,-0.0320,,0,56,160923,,detailed route to iteration 7 in 1 h 44 min (26 GB): 56 violations (37 M3 against supply via stacks); 1.336 m wire with none above M7; flow's final report setup -25.5 ps; route_eco.tcl stopped on DRT-1231 before and after fill
 signoff-top-03,dabke_tcu,signoff,42e2ea2,-0.0255,-0.0348,-0.0187,0,56,,,SIGNOFF FAIL (whole run with --record): drc fails with 8 markers at router violations; slack clocks electrical routing lvs open; ir passes (1.67% VDD 1.75% VSS); port skew gatesim logic checks pass; 353 slow data pins 16 slow clock pins 4 shorts
+clock-study-01,dabke_tcu,cts,0f6d7c6,0.0007,0,0.0082,,,,,tree-stage estimates at SS with slow views only on trial scripts outside the flow; tile pins 393.5 to 395.4 ps; every flop 586.4 to 660.6 ps (spread 74.2 ps); insertion limit missed by 61 ps

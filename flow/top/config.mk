@@ -85,6 +85,13 @@ export MIN_CLK_ROUTING_LAYER = M6
 # after the eighth.
 export DETAILED_ROUTE_END_ITERATION = 7
 
+# repair on the routed database (eco_repair.tcl, eco_route.tcl)
+# The slew limit for clock pins is sign-off's 60 ps at TT, which the extracted slow view overstates
+# by about 2 ps.
+export ECO_CLOCK_SLEW          = 55
+export ECO_CLOCK_BUFFER        = BUFx12_ASAP7_75t_SL
+export ECO_ROUTE_END_ITERATION = 7
+
 # timing repair
 export HOLD_SLACK_MARGIN      = 8
 export REPAIR_BUFFER_PERCENT  = 40

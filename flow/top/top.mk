@@ -54,15 +54,26 @@ top-cts: top-place
 	$(TOP_ORFS) cts
 	$(MAKE) --no-print-directory top-check TOP_CHECK_STAGE=4_cts
 
+# The router's own result is kept as 5_2_route_raw.odb, and the repair on the routed database
+# writes 5_2_route.odb from it.
+$(TOP_RESULTS)/5_2_route_raw.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_raw.rpt
+
 top-route: top-cts
-	$(TOP_ORFS) route
+	$(TOP_ORFS) 5_1_grt
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_2_route_raw.odb
 
-top-final: top-route
+$(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_raw.odb flow/top/eco_repair.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_eco_repair
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_eco.odb flow/top/eco_route.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+top-route-eco: top-route
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route.odb
+
+top-final: top-route-eco
 	$(TOP_ORFS) finish
-
-# Nets that the detailed route leaves with violations are routed again before fill.
-# In top-15-route this stopped, before fill and after it, on DRT-1231 (a pin without access point
-# on a net it had not touched), so top-final does not run it yet.
-top-route-eco:
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
-	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds

@@ -1,0 +1,281 @@
+# Repair on the routed database, from the detailed route as the router left it (5_2_route_raw.odb).
+# Timing is read from the routed wires' extracted parasitics, which matched sign-off's setup figure
+# on top-15-route. The supply's via stacks that the router's M3 stubs touch are taken out, because
+# the router cannot move them, and the nets that it left with other violations are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_raw.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_route_raw.spef
+read_spef $::env(RESULTS_DIR)/5_2_route_raw.spef
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "eco_repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses before repair"
+
+# router violations
+set violations {}
+set report [open $::env(REPORTS_DIR)/5_route_drc_raw.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+    set names {}
+    foreach source [split [string trim $sources] " "] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        lappend names $name
+      }
+    }
+  } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+    lappend violations [list $names [list $x0 $y0 $x1 $y1] $layer]
+  }
+}
+close $report
+puts "eco_repair: [llength $violations] violations in the router's report"
+
+# supply via stacks under M3 violations
+set dbu [$block getDbUnitsPerMicron]
+set m2 [[ord::get_db_tech] findLayer M2]
+set m7 [[ord::get_db_tech] findLayer M7]
+set reroute {}
+set stacks 0
+set removed_centres {}
+foreach violation $violations {
+  lassign $violation names box layer
+  set supply [lsearch -inline -regexp $names {^(VDD|VSS)$}]
+  if {$supply eq "" || $layer ne "M3"} {
+    foreach name $names {
+      if {$name ni {VDD VSS}} {
+        lappend reroute $name
+      }
+    }
+    continue
+  }
+  lassign $box x0 y0 x1 y1
+  set reach [expr {round(0.1 * $dbu)}]
+  set x0 [expr {round($x0 * $dbu) - $reach}]
+  set y0 [expr {round($y0 * $dbu) - $reach}]
+  set x1 [expr {round($x1 * $dbu) + $reach}]
+  set y1 [expr {round($y1 * $dbu) + $reach}]
+
+  # the nearest via of the stack that reaches M3
+  set vias {}
+  set nearest ""
+  set nearest_distance 1e9
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getBlockVia]
+      }
+      set bottom [[$via getBottomLayer] getRoutingLevel]
+      if {$bottom < [$m2 getRoutingLevel] || $bottom >= [$m7 getRoutingLevel]} {
+        continue
+      }
+      lappend vias $shape
+      if {[$shape xMax] < $x0 || [$shape xMin] > $x1 || [$shape yMax] < $y0 || [$shape yMin] > $y1} {
+        continue
+      }
+      if {[[$via getBottomLayer] getName] ni {M2 M3}} {
+        continue
+      }
+      set distance [expr {abs(([$shape xMin] + [$shape xMax]) / 2 - ($x0 + $x1) / 2) \
+                        + abs(([$shape yMin] + [$shape yMax]) / 2 - ($y0 + $y1) / 2)}]
+      if {$distance < $nearest_distance} {
+        set nearest $shape
+        set nearest_distance $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    set known 0
+    foreach centre $removed_centres {
+      lassign $centre centre_x centre_y
+      if {abs($centre_x - ($x0 + $x1) / 2) + abs($centre_y - ($y0 + $y1) / 2) < 5 * $reach} {
+        set known 1
+      }
+    }
+    if {!$known} {
+      error "eco_repair: no $supply via near the M3 violation at $box"
+    }
+    continue
+  }
+
+  set centre_x [expr {([$nearest xMin] + [$nearest xMax]) / 2}]
+  set centre_y [expr {([$nearest yMin] + [$nearest yMax]) / 2}]
+  set removed 0
+  foreach shape $vias {
+    if {abs(([$shape xMin] + [$shape xMax]) / 2 - $centre_x) <= 2 \
+        && abs(([$shape yMin] + [$shape yMax]) / 2 - $centre_y) <= 2} {
+      odb::dbSBox_destroy $shape
+      incr removed
+    }
+  }
+  if {$removed} {
+    incr stacks
+    lappend removed_centres [list $centre_x $centre_y]
+  }
+  puts "eco_repair: $supply stack at ([expr {double($centre_x) / $dbu}], [expr {double($centre_y) / $dbu}]) um, $removed vias removed"
+}
+puts "eco_repair: $stacks supply via stacks removed"
+
+# cells and connections before repair
+set masters [dict create]
+set locations [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+proc connections {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [connections $net]
+  }
+}
+
+# slow clock pins
+# Clock pins over the limit sit far from their driver (gates 50 to 130 um from a spine tap, leaf
+# flops 25 um from theirs), so each group of them within 25 um gets a buffer at its centre.
+set clock_slew_limit $::env(ECO_CLOCK_SLEW)
+set groups {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew_limit} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set placed 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [lindex $groups $index] group_net pins sum_x sum_y
+    set count [llength $pins]
+    if {$group_net eq $net && hypot($sum_x / $count - $x, $sum_y / $count - $y) <= 25.0} {
+      lset groups $index [list $net [concat $pins [list $pin]] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
+      set placed 1
+      break
+    }
+  }
+  if {!$placed} {
+    lappend groups [list $net [list $pin] $x $y]
+  }
+}
+
+# insert_buffer calls the legalizer, which has no grid in this session and stops the program
+set clock_buffer [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
+set index 0
+foreach group $groups {
+  lassign $group net pins sum_x sum_y
+  set count [llength $pins]
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set input [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  set buffer [odb::dbInst_create $block $clock_buffer eco_clock_$index]
+  set output [odb::dbNet_create $block eco_clock_net_$index]
+  $output setSigType CLOCK
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts "eco_repair: eco_clock_$index at ($x, $y) um drives $count clock pins of [$input getName]"
+  incr index
+}
+
+# The global router skips nets that have wires, so the nets that the repair changes are estimated
+# from placement, and every other net keeps its extracted parasitics.
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/5_2_route_raw.spef
+
+# slew, capacitance, setup and hold
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -hold
+repair_design_helper
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "eco_repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after repair"
+
+# new, resized and moved cells only
+set padding [expr {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)] ? $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) : 0}]
+set_placement_padding -global -left $padding -right $padding
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend changed $inst
+    continue
+  }
+  set old_master [dict get $masters $name]
+  set same [expr {$old_master eq $master || ([regsub {_ASAP7_75t_(R|L|SL)$} $old_master "" old_base]
+                  && [regsub {_ASAP7_75t_(R|L|SL)$} $master "" new_base] && $old_base eq $new_base)}]
+  if {[dict get $locations $name] ne [$inst getLocation] || !$same} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# wires of changed cells, of nets whose pins changed and of the router's other violations
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend reroute [$net getName]
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [connections $net])} {
+    lappend reroute $name
+  }
+}
+set reroute [lsort -unique $reroute]
+foreach name $reroute {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco_repair: no net $name"
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_repair: [llength $changed] cells new, resized or moved, [llength $reroute] nets to route again"
+
+# guides for the nets without wires
+global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
