@@ -1,7 +1,6 @@
-# Repair on the routed database, from the detailed route as the router left it (5_2_route_raw.odb).
-# Timing is read from the routed wires' extracted parasitics, which matched sign-off's setup figure
-# on top-15-route. The supply's via stacks that the router's M3 stubs touch are taken out, because
-# the router cannot move them, and the nets that it left with other violations are routed again.
+# The router's M3 stubs short or crowd the supply's via stacks, which it cannot move, so those
+# stacks are taken out. Nets whose pins change and nets that the router left with other violations
+# lose their wires, and eco_route.tcl routes them again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_raw.odb 5_1_grt.sdc
 set block [ord::get_db_block]
@@ -9,10 +8,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_raw.spef
+# parasitics of the routed wires, from eco_extract.tcl
 read_spef $::env(RESULTS_DIR)/5_2_route_raw.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
