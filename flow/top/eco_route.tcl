@@ -27,9 +27,12 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
   if {![regexp {Pin (\S+) does not have access point} $text -> pin_name]} {
     error "eco_route: no pin named in the DRT-1231 message of attempt $attempt"
   }
-  set pin_name [string map {\\ {}} $pin_name]
   set split [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+  set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
   if {$inst eq "NULL"} {
     error "eco_route: no instance for pin $pin_name"
   }
