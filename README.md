@@ -20,14 +20,23 @@ left (top-15-route), and its sign-off (signoff-top-03, SIGNOFF FAIL) misses setu
 25.5 ps on two endpoints and hold by 18.7 ps at FF on 388, with 353 slow data pins, 16 slow clock
 pins, the router's violations with four shorts and 8 DRC markers at them; IR drop (1.67%), port skew, gatesim and every logic
 check pass.
-The repair of those on the routed database is the next work: the stage that routes the violating
-nets again (flow/top/route_eco.tcl) stops on a pin without access point (DRT-1231).
+The repair of those on the routed database runs as scripted stages before fill
+(flow/top/eco_extract.tcl, eco_repair.tcl, eco_route.tcl).
+On top-15-route's database it reached +3.0 ps setup and +8.0 ps hold in its own view with the routed
+wires' extracted parasitics (estimates), after removing the 37 supply via stacks at the router's M3
+violations and buffering the 26 slow clock pins (top-16-eco).
+The route of its 2,997 changed nets stopped three times on a scan pin without access point
+(DRT-1231), and the repaired top has not been routed or signed off.
+Until that route runs through, `make signoff` stops at the top's route repair.
 The top's first routed layout (top-11-route, the stock spine tree) had missed setup by 209.6 ps
 with 9.9% IR drop (signoff-top-01).
 Global routing within M7 needed the platform's track reduction taken off M4 to M7, where the spine's
 buses cross the SRAM groups (top-13-grt, top-15-grt).
 Clock insertion is still over 600 ps: the tiles' clock pins are about 700 um of wire from the clock
 port, and the tiles' own tree adds 193 to 265 ps.
+A study of the tiles' branch at the tree stage reached their pins at 393.5 to 395.4 ps at SS at
+best, against the 334.8 ps that the limit leaves (clock-study-01, estimates), so the tile's own tree
+must become shorter.
 The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and two changes have been made since for
 reports: 29e879a (the result stream's ready off two gate enables, laid out to the clock tree only in
 top-10-cts), and the tile's assertions waiting for a reset seen (signoff-top-01; no logic change).
