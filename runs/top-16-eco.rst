@@ -82,8 +82,10 @@ What stays open
 ---------------
 
 - The route of the repaired database. Three of three stops were on the SE or SI pin of a scan flop,
-  whose nets are short chain links and the scan enable's buffer tree. The next attempt is to remove
+  whose nets are short chain links and the scan enable's buffer tree. ``eco_route.tcl`` now removes
   the wires of every net on an SE or SI pin before the first pass, so that the router connects those
-  pins afresh, as it did for the three named nets.
+  pins afresh, as it did for the three named nets. On the repaired database that is 13,120 nets,
+  and every net without wires keeps a guide (a session without the route, after top-16-eco); the
+  route itself has not run.
 - The 107 slew misses that the repair could not see, to be judged on the routed result.
 - Sign-off of the repaired top. The figures of signoff-top-03 stand until then.
