@@ -26,7 +26,10 @@ if {$clock_port ne "NULL"} {
 file mkdir $::env(VIEW_DIR)
 set marker [open $::env(VIEW_DIR)/estimate.txt w]
 puts $marker "source $::env(VIEW_DB)"
-puts $marker "parasitics estimate_parasitics -placement"
+# A database after global routing keeps its routes, and their parasitics show the detours that the
+# placement's estimate leaves out.
+set parasitics [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
+puts $marker "parasitics estimate_parasitics $parasitics"
 puts $marker "clock_tree $tree"
 puts $marker "clock_port_pins $clock_pins"
 close $marker
@@ -35,8 +38,8 @@ set netlist $::env(VIEW_DIR)/layout/final.v
 set spef $::env(VIEW_DIR)/parasitics/slow.spef
 file mkdir [file dirname $netlist] [file dirname $spef]
 
-# placement parasitics, one set for both corners
-estimate_parasitics -placement -spef_file $spef
+# estimated parasitics, one set for both corners
+estimate_parasitics $parasitics -spef_file $spef
 file delete -force [file dirname $spef]/fast.spef
 file link -symbolic [file dirname $spef]/fast.spef slow.spef
 

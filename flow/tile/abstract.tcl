@@ -24,6 +24,8 @@ set_clock_latency -source 0 [all_clocks]
 
 file mkdir $::env(ABSTRACT_DIR)
 write_timing_model -library_name tcu_tile_$corner $::env(ABSTRACT_DIR)/tcu_tile_$corner.lib
+source [file join [file dirname [file normalize [info script]]] view_slew.tcl]
+limit_view_input_slew $::env(ABSTRACT_DIR)/tcu_tile_$corner.lib $::env(VIEW_INPUT_SLEW)
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/tcu_tile.lef
 }

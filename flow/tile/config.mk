@@ -19,6 +19,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export LAYER_PARASITICS_FILE = $(TILE_FLOW)/wire_rc.tcl
+# The views' inputs hold their scalar setup and hold only near the slew of the tile's own constraints
+# (view_slew.tcl): the top's repair keeps the slew at the tile's data pins under this limit, in ps.
+export VIEW_INPUT_SLEW = 80
 
 # synthesis
 # slang reads the SystemVerilog that the stock frontend rejects (generate-scope references)

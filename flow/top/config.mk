@@ -73,6 +73,10 @@ export SCAN_NOT_LAST    = *stage1*
 export CTS_BUF_LIST  = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL   = $(TOP_FLOW_DIR)/cts_pre.tcl
 export CLOCK_GATE_MASTER = ICGx4_ASAP7_75t_SL
+# A gate whose registers spread over more than this (um, x plus y) is cloned, one clone per group.
+# At 200 um the broadcast's root gate kept registers over 144 x 53 um, and its far leaf came 85 ps
+# after the spine's other registers once routed (top-18-route).
+export CLOCK_GATE_SPREAD = 100
 export POST_CTS_TCL  = $(TOP_FLOW_DIR)/cts_post.tcl
 
 # routing: M8 and M9 carry only the supply; the clock runs on M6 and M7 (grt_pre.tcl has the

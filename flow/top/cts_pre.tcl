@@ -8,7 +8,7 @@ if {[info exists ::env(CLOCK_GATE_MASTER)] && $::env(CLOCK_GATE_MASTER) ne ""} {
 }
 # The spine's trunk and H-tree to its taps; the tree builder builds only the nets below them.
 if {![info exists ::env(CLOCK_SPINE)] || $::env(CLOCK_SPINE)} {
-  clock_spine::clone_spread_gates 200.0
+  clock_spine::clone_spread_gates $::env(CLOCK_GATE_SPREAD)
   clock_spine::build
   global_connect
   set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST) \
