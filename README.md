@@ -162,5 +162,6 @@ The SRAM macros are empty cells in the GDS, because the platform has no layout f
 
 - doc/spec.rst, the specification, with the floorplan and clocking
 - doc/interface.rst, ports, registers and the outcome of colliding requests
+- doc/integration.rst, the hardened unit's ports, budgets, clocks, resets, views, scan, BIST and power
 - doc/design_review.rst, the review of the plan and what covers each finding
 - runs/, the table of runs and a record of each run that decided something
