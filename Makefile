@@ -15,6 +15,7 @@ include flow/top/top.mk
 include scripts/checks.mk
 include scripts/layout_checks.mk
 include scripts/power.mk
+include tests/bist/bist.mk
 include flow/handoff.mk
 
 # sign-off runs used while working and in CI
