@@ -11,19 +11,13 @@ module fakeram_256x128 (
 
   logic [127:0] memory [256];
   logic         stuck = 1'b0;
-  string        stuck_name;
-  string        path;
+  string        stuck_path;
 
-  // +sram_stuck=NAME holds read bit 0 low in every instance whose path contains NAME, so that a test
-  // can plant a fault in one macro of a netlist
+  // +sram_stuck=PATH holds read bit 0 low in the instance at PATH, so that a test can plant a fault
+  // in one macro of a netlist
   initial begin
-    if ($value$plusargs("sram_stuck=%s", stuck_name) && stuck_name.len() > 0) begin
-      path = $sformatf("%m");
-      for (int i = 0; i + stuck_name.len() <= path.len(); i++) begin
-        if (path.substr(i, i + stuck_name.len() - 1) == stuck_name) stuck = 1'b1;
-      end
-      if (stuck) $display("SRAM FAULT %s: read bit 0 stuck at 0", path);
-    end
+    if ($value$plusargs("sram_stuck=%s", stuck_path)) stuck = (stuck_path == $sformatf("%m"));
+    if (stuck) $display("SRAM FAULT %m: read bit 0 stuck at 0");
   end
 
   always_ff @(posedge clk) begin

@@ -45,6 +45,6 @@ endef
 bist-gate: $(BIST_GATE_BUILD)/obj/Vbist_gate_tb
 	@test -n "$(BIST_GATE_FAULT_MACRO)" || { echo "bist-gate: BIST_FAIL has no macro $(BIST_GATE_FAULT)"; exit 1; }
 	$(call bist_gate_run,good,,BIST GATE PASS)
-	$(call bist_gate_run,fault,'+sram_stuck=$(BIST_GATE_FAULT_MACRO)',BIST GATE FAIL macro $(BIST_GATE_FAULT))
+	$(call bist_gate_run,fault,'+sram_stuck=bist_gate_tb.dut.$(BIST_GATE_FAULT_MACRO)',BIST GATE FAIL macro $(BIST_GATE_FAULT))
 	@test "$$(grep -c '^SRAM FAULT' $(BIST_GATE_BUILD)/fault.log)" = 1 || { echo "fault: not exactly one macro planted"; exit 1; }
 	@echo "bist-gate: passed on $(BIST_TOP_NETLIST), and a stuck bit in macro $(BIST_GATE_FAULT) failed that macro alone"
