@@ -89,31 +89,28 @@ module bist_gate_tb;
     $fatal(1, "bist gate bench stopped");
   endtask
 
+  task automatic wait_for_ack(input logic level, input logic [7:0] address);
+    int waited;
+    waited = 0;
+    while (reg_ack !== level) begin
+      @(negedge reg_clk);
+      waited++;
+      if (waited > ACK_LIMIT) stop($sformatf("reg_ack not %b at address 0x%02h", level, address));
+    end
+  endtask
+
   // register port, driven on the falling edge of reg_clk so that no input moves on a sampling edge
   task automatic access(input logic write, input logic [7:0] address, input logic [31:0] data,
                         output logic [31:0] value);
-    int waited;
     @(negedge reg_clk);
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     reg_req = 1'b1;
-
-    waited = 0;
-    while (reg_ack !== 1'b1) begin
-      @(negedge reg_clk);
-      waited++;
-      if (waited > ACK_LIMIT) stop($sformatf("no acknowledge at address 0x%02h", address));
-    end
+    wait_for_ack(1'b1, address);
     value = reg_rdata;
     reg_req = 1'b0;
-
-    waited = 0;
-    while (reg_ack !== 1'b0) begin
-      @(negedge reg_clk);
-      waited++;
-      if (waited > ACK_LIMIT) stop($sformatf("acknowledge held at address 0x%02h", address));
-    end
+    wait_for_ack(1'b0, address);
   endtask
 
   function automatic string failing_macros(input logic [31:0] fail);
