@@ -51,3 +51,4 @@ tile-lanes4-synth,tcu_tile,synth,dc0412d,,,,,,7746,56930,the same command with L
 ci-01,both,ci,2f6b230,,,,,,,,make ci at two threads passed in 2614 s serially; flow chain stages without metrics reports and stage report; top function run 6 jobs and tile 2; CI about 14 min (estimate)
 top-17-pdn,dabke_tcu,power grid,212e0c6,,,,,,,,rail stacks land on M3 as four single cuts on every other track in place of 7-cut bars: 11 of 15 M3 tracks free under each M7 strap; IR 1.69% VDD 1.75% VSS in a scratch run with sign-off's inputs (1.67% and 1.75% before); five windows with 17 of the 37 sites routed afresh to iteration 5: 0 violations against 13 (all at the stacks) with the old grid; DRT-1231 traced to wires the router cut on pins at gcell edges and reproduced on a cut-down copy; the repair now routes those 89 nets again; no full route run
 top-18-route,dabke_tcu,route,361e2b2,,,,0,47,,,new tile (tile-13-rebuild) and BIST RTL; old grid; GRT 0 overflow after 23 extra iterations; detailed route 2 h 11 min at 8 threads: 47 violations (45 M3 at rail stacks); not repaired; flat SS routed: unit 514.4 to 668.1 ps spread 153.7 (tiles 526.1 to 591.6; broadcast root 656 to 668); flat at GRT 527.7 to 583.0 spread 55.3 (estimate)
+bist-gate-01,dabke_tcu,function,92e6595,,,,,,,,BIST from the register port on the routed netlist of top-18-route (not final): PASS with BIST_FAIL 0 and BIST_DONE read 5145 cycles after the start was acknowledged (5125 specified); a stuck read bit in macro 7 gave BIST_FAIL 0x080 alone and each of the 12 macros failed alone in turn; tiles an idle stand-in; no delays; 57 s at 4 threads

@@ -104,6 +104,8 @@ levels and then the project's own checks (`make own-checks`: scan shift, four-st
 enables, SLVT and gated shares, tile floorplan, flat timing and flat clock).
 Set `build` as a link to a scratch folder before a long run.
 
+`make bist-gate` runs BIST from the register port on the top's final netlist, clean and with one macro's bit stuck.
+
 ## Hand-off views
 
 The views for chip integration are built by
