@@ -69,7 +69,7 @@ signoff-top: tile-views
 
 # the project's own checks on the final databases
 .PHONY: own-checks
-own-checks: checks layout-checks power-ratios
+own-checks: checks layout-checks power-ratios bist-gate
 
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tile signoff-top own-checks

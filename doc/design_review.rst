@@ -89,7 +89,7 @@ where that stands.
      - The SRAM rows risked the top's share of the IR drop.
      - medium
      - Macro-grid straps on M5 and M6 over the SRAMs, bumps taken as 16 um pads.
-     - ``signoff`` ir: tile 0.43% VDD and 0.37% VSS (signoff-tile-06), top 1.67% VDD and 1.75% VSS
+     - ``signoff`` ir: tile 0.48% VDD and 0.45% VSS (signoff-tile-07), top 1.67% VDD and 1.75% VSS
        (signoff-top-03), estimates on the SRAMs' typical views. Passes.
    * - B5
      - SRAM hold buffers were missing from the top's cell estimate.

@@ -842,8 +842,8 @@ Bumps
 ~~~~~
 
 VDD and VSS bumps each lie on a 50 um lattice, VSS offset by 25 um in x and y, centred on the top.
-At the current size that is 98 VDD and 78 VSS bumps, in columns 25 um apart from x = 15.2 um and
-rows 25 um apart from y = 20.1 um.
+At the current size (670.68 x 335.34 um) that is 98 VDD and 78 VSS bumps, in columns 25 um apart
+from x = 10.34 um and rows 25 um apart from y = 17.67 um (``bumps.csv`` of the floorplan).
 Each bump is a 16 um square pad over the three M9 straps of its column and is fed at four points on
 each of them, twelve points a bump.
 ``flow/top/power_sources.py`` writes these points from the built grid as the ``[power]`` sources of
@@ -858,8 +858,8 @@ The tile's logic has not changed since 40227a3.
 A later change to ``rtl/`` must name, in its commit message, the report, review finding or failing
 test that calls for it.
 Three changes have been made since.
-29e879a takes ``m_res_axis_tready`` off the collector's gate enables, as top-09-cts calls for; it has
-been laid out to the clock tree only (top-10-cts).
+29e879a takes ``m_res_axis_tready`` off the collector's gate enables, as top-09-cts calls for; every
+top from top-10-cts on is built from it.
 The second makes the tile's three shadow-buffer assertions wait for a reset that the tile has seen,
 as signoff-top-01 calls for (the top's netlist simulation stopped on them at 1 ns from a random
 start, before the unit's synchronous reset reached the tile); the flag that they read has no other
@@ -869,4 +869,4 @@ bank, as signoff-top-03 calls for.
 That run missed setup by 25.5 ps from ``u_bist.expect_invert`` to ``u_wgt_buffer.mismatch_q[4]``, and
 the compare nets had slews up to 460 ps.
 BIST issues them a cycle earlier, so its length and ``BIST_FAIL`` are unchanged.
-It adds 24 flops and removes two, and it has not been laid out.
+It adds 24 flops and removes two, and it was first laid out in top-18-route.

@@ -79,13 +79,18 @@ $(HANDOFF_CHECKS)/$(1)/spef.log: $(HANDOFF_OUT)/$(1)/$(1).spef $(HANDOFF_OUT)/$(
 	  HANDOFF_DESIGN=$(1) HANDOFF_SPEF=$$< $(HANDOFF_STA) flow/handoff/check_spef.tcl)
 endef
 
+# The views' scalar setup and hold are valid near the slew of each level's own constraints, so every
+# data input carries this limit, in ps, as the tile's views for the top do.
+HANDOFF_INPUT_SLEW ?= 80
+
 # $(1) level, $(2) corner
 # scan_en is left free, as in the flow, so that the view keeps the arcs of the scan ports.
 define handoff_corner
-$(HANDOFF_OUT)/$(1)/$(1)_$(2).lib: $(HANDOFF_OUT)/$(1)/$(1).spef $(HANDOFF_WORK)/$(1).view.sdc flow/handoff/liberty.tcl \
+$(HANDOFF_OUT)/$(1)/$(1)_$(2).lib: $(HANDOFF_OUT)/$(1)/$(1).spef $(HANDOFF_WORK)/$(1).view.sdc flow/handoff/liberty.tcl flow/tile/view_slew.tcl \
     $(call handoff_libs,$(1),$(2))
 	$$(call handoff_run,env HANDOFF_LIBS='$(call handoff_libs,$(1),$(2))' HANDOFF_DB=$(handoff_source_$(1)).odb \
 	  HANDOFF_SPEF=$$< HANDOFF_SDC=$(HANDOFF_WORK)/$(1).view.sdc HANDOFF_CORNER=$(2) HANDOFF_OUT=$(HANDOFF_OUT)/$(1) \
+	  HANDOFF_VIEW_SLEW_TCL=flow/tile/view_slew.tcl HANDOFF_INPUT_SLEW=$(HANDOFF_INPUT_SLEW) \
 	  SCAN_ENABLE_FREE=1 $(HANDOFF_OPENROAD) flow/handoff/liberty.tcl,$(HANDOFF_LOGS)/$(1)/liberty_$(2).log)
 
 $(HANDOFF_CHECKS)/$(1)/abstract_$(2).log: $(HANDOFF_OUT)/$(1)/$(1).lef $(HANDOFF_OUT)/$(1)/$(1)_$(2).lib \

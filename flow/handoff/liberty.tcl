@@ -19,3 +19,5 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${design}_$corner $::env(HANDOFF_OUT)/${design}_$corner.lib
+source $::env(HANDOFF_VIEW_SLEW_TCL)
+limit_view_input_slew $::env(HANDOFF_OUT)/${design}_$corner.lib $::env(HANDOFF_INPUT_SLEW)

@@ -305,12 +305,43 @@ proc clock_spine::resize_gates {name} {
 # The gates' branches after the tree. The taps reach the gates' clock pins over about 100 ps, and
 # the trees below the gates take 60 to 160 ps (top-12-cts), so each gate whose registers arrive
 # early is delayed, by buffers ahead of its clock pin, to a common target: the given quantile of
-# the gates' mean arrivals. The target is the latest gate, because the whole spine is delayed to
-# the tiles' registers afterwards anyway. With the 90th percentile, the gates above it left the
-# spine's latest flops 50 to 90 ps after its mean.
+# the gates' mean arrivals. With the 90th percentile alone, the gates above it left the spine's
+# latest flops 50 to 90 ps after its mean, and with the latest gate as target one deep branch set
+# the whole unit's window (u_gate_weight's fourth clone, 43 ps after the next, top-19). So each gate
+# above the target first takes its clock one level up the spine's tree, from its tap's input, which
+# gains the tap's delay of about 30 ps, and the rest are then padded to the target.
 namespace eval clock_spine {
   variable pad_buffer BUFx4f_ASAP7_75t_SL
-  variable pad_quantile 1.0
+  variable pad_quantile 0.9
+  variable hoist_margin 10.0
+}
+
+proc clock_spine::hoist_late_gates {means target} {
+  variable hoist_margin
+  set block [ord::get_db_block]
+  set hoisted 0
+  dict for {name mean} $means {
+    if {$mean <= $target + $hoist_margin} {
+      continue
+    }
+    set gate [$block findInst $name]
+    set clock [$gate findITerm [expr {[is_gate $gate] ? "CLK" : "A"}]]
+    set driver ""
+    foreach iterm [[$clock getNet] getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clk_spine_tap_* [$driver getName]]} {
+      continue
+    }
+    set upper [[$driver findITerm A] getNet]
+    $clock disconnect
+    $clock connect $upper
+    puts [format "clock_spine hoist: %s from %s, mean %.1f ps against %.1f ps" $name [$driver getName] $mean $target]
+    incr hoisted
+  }
+  return $hoisted
 }
 
 proc clock_spine::gate_means {} {
@@ -373,6 +404,12 @@ proc clock_spine::align_gates {} {
   set target [lindex $sorted [expr {int($pad_quantile * ([llength $sorted] - 1))}]]
   puts [format "clock_spine align_gates: %d gates, means %.1f to %.1f ps, target %.1f ps" \
     [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target]
+  if {[hoist_late_gates $means $target]} {
+    estimate_parasitics -placement
+    set means [gate_means]
+    set sorted [lsort -real [dict values $means]]
+    puts [format "clock_spine align_gates: after hoisting, means %.1f to %.1f ps" [lindex $sorted 0] [lindex $sorted end]]
+  }
   if {$target - [lindex $sorted 0] <= 30} {
     return
   }

@@ -60,8 +60,8 @@ from its clock tree are estimates.
 | clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 153.7 ps at SS flat, routed and extracted without repair (miss; 55.3 ps at global route, estimate) | tile-13-rebuild; make flat-clock on top-18-route, 361e2b2 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 9.8% (tree) | make slvt-share on tile-13-rebuild and the top-18 tree |
 | static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.48% (VDD), 0.45% (VSS); top 1.67% (VDD), 1.75% (VSS) at the workload's power, estimates on the SRAMs' typical views | signoff-tile-07; signoff-top-03 |
-| idle standard-cell power | at most 15% of full load | 3.3% (12.45 of 374.91 mW at TT) on the final netlists | make power-ratios on top-11-route (signoff-top-02) |
-| two of eight tiles busy | at most 40% of full load | 31.5% (118.20 mW) on the final netlists | make power-ratios on top-11-route (signoff-top-02) |
+| idle standard-cell power | at most 15% of full load | 3.3% (12.45 of 374.91 mW at TT) on the netlists of top-11-route and tile-10, both since rebuilt | make power-ratios on top-11-route (signoff-top-02) |
+| two of eight tiles busy | at most 40% of full load | 31.5% (118.20 mW) on the netlists of top-11-route and tile-10, both since rebuilt | make power-ratios on top-11-route (signoff-top-02) |
 | tile power, workload | none | 30.8 mW at TT | signoff-tile-07 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and the top-18 tree |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
@@ -73,10 +73,11 @@ from its clock tree are estimates.
 | mutants, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | mutants-03, 43ae10b |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | top ec8edb2, signoff-tile-05; coverage passes in signoff-tile-06 |
 
-The tile is signed off: SIGNOFF PASS in signoff-tile-06, after a rebuild from its tree with the clock
-leaves moved to their registers (worst clock-pin slew 34.8 ps at TT against 60 ps).
+The tile is signed off: SIGNOFF PASS in signoff-tile-07 at its 153.90 x 102.60 um outline (worst
+clock-pin slew 56.8 ps at TT against 60 ps).
 The top's latest sign-off (runs/signoff-top-03.rst) is open on slack, clocks, electrical, routing
-and lvs, fails drc (8 markers where the router left violations), and passes every other check.
+and lvs, fails drc (8 markers where the router left violations) and ir (only on a stale pending row,
+since removed), and passes every other check.
 The open items are listed in signoff/pending.
 
 ## Tools
@@ -101,10 +102,12 @@ one after another on two threads.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
 levels and then the project's own checks (`make own-checks`: scan shift, four-state reset, SRAM
-enables, SLVT and gated shares, tile floorplan, flat timing and flat clock).
+enables, SLVT and gated shares, tile floorplan, flat timing, flat clock, the power ratios and BIST
+on the final netlist).
 Set `build` as a link to a scratch folder before a long run.
 
-`make bist-gate` runs BIST from the register port on the top's final netlist, clean and with one macro's bit stuck.
+`make bist-gate` runs BIST from the register port on the top's final netlist, clean and with one
+macro's bit stuck.
 
 ## Hand-off views
 
