@@ -95,6 +95,8 @@ export DETAILED_ROUTE_END_ITERATION = 7
 # by about 2 ps.
 export ECO_CLOCK_SLEW          = 55
 export ECO_CLOCK_BUFFER        = BUFx12_ASAP7_75t_SL
+# one pad buffer ahead of a gate, SS, from the tree's own measurement (clock_spine align_gates)
+export ECO_CLOCK_PAD_DELAY     = 16
 export ECO_ROUTE_END_ITERATION = 7
 
 # timing repair

@@ -66,6 +66,9 @@ foreach net [$block getNets] {
   }
 }
 
+# gate branches toward the tiles' registers
+source $::env(PROJECT_DIR)/flow/top/eco_clock.tcl
+
 # slow clock pins
 # Clock pins over the limit sit far from their driver (gates 50 to 130 um from a spine tap, leaf
 # flops 25 um from theirs), so each group of them within 25 um gets a buffer at its centre.
