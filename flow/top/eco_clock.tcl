@@ -3,23 +3,61 @@
 # The tree is balanced on placement parasitics, and routing moved whole gate branches against the
 # tiles: in top-18-route the broadcast's root registers arrived 85 ps after the tiles' mean and the
 # activation loader's 40 ps before it, which no placement estimate showed. Each gate's branch is
-# moved toward the tiles' registers by removing or adding pad buffers ahead of its clock pin. The
-# tiles' branch is left alone, so the tiles' flops keep their routed arrivals. The nets that change
-# keep their old extracted parasitics in this session, so the repair's figures on them are rough
-# until the route's extraction.
+# moved toward the tiles' registers by removing or adding pad buffers ahead of its clock pin, after
+# the tiles' gates are padded to the latest tile pin. The nets that change keep their old extracted
+# parasitics in this session, so the repair's figures on them are rough until the route's extraction.
 source $::env(PROJECT_DIR)/flow/top/clock_tiles.tcl
 source $::env(PROJECT_DIR)/flow/top/clock_spine.tcl
 
 set pad_delay $::env(ECO_CLOCK_PAD_DELAY)
 set pad_master [[ord::get_db] findMaster $clock_spine::pad_buffer]
-set tiles_mean [expr {[clock_tiles::mean_arrival [clock_tiles::tile_pins]] + [clock_tiles::tile_tree_mean]}]
+set added 0
+
+proc add_pads {clock count} {
+  global added pad_master block
+  set location [[$clock getInst] getLocation]
+  for {set index 0} {$index < $count} {incr index} {
+    set pad_name eco_clock_pad_$added
+    set pad [odb::dbInst_create $block $pad_master $pad_name]
+    set output [odb::dbNet_create $block ${pad_name}_net]
+    $output setSigType CLOCK
+    set upper [$clock getNet]
+    $clock disconnect
+    [$pad findITerm A] connect $upper
+    [$pad findITerm Y] connect $output
+    $clock connect $output
+    $pad setLocation {*}$location
+    $pad setPlacementStatus PLACED
+    incr added
+  }
+}
+
+# tiles to the latest tile pin
+# The branch to the western tiles ran about 25 to 33 ps later than to the eastern ones once routed
+# (top-18-route, top-19 at global route), and that difference widened the unit's window.
+set tile_pins [clock_tiles::tile_pins]
+set latest_pin -inf
+foreach pin $tile_pins {
+  set latest_pin [expr {max($latest_pin, [get_property $pin arrival_max_rise])}]
+}
+set pin_sum 0.0
+foreach pin $tile_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  set steps [expr {int(round(($latest_pin - $arrival) / $pad_delay))}]
+  set gate [[clock_tiles::driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+  add_pads [$gate findITerm CLK] $steps
+  set pin_sum [expr {$pin_sum + $arrival + $steps * $pad_delay}]
+  puts [format "eco_clock: %s at %.1f ps, %d pads ahead of %s" [get_full_name $pin] $arrival $steps [$gate getName]]
+}
+set tiles_mean [expr {$pin_sum / [llength $tile_pins] + [clock_tiles::tile_tree_mean]}]
+
+# gate branches to the tiles' registers
 set means [clock_spine::gate_means]
 set values [lsort -real [dict values $means]]
 puts [format "eco_clock: tile registers mean %.1f ps; %d gate branches, means %.1f to %.1f ps" \
   $tiles_mean [dict size $means] [lindex $values 0] [lindex $values end]]
 
 set removed 0
-set added 0
 set hoisted 0
 dict for {name mean} $means {
   set steps [expr {int(round(($tiles_mean - $mean) / $pad_delay))}]
@@ -64,20 +102,8 @@ dict for {name mean} $means {
   }
 
   # early branch: one pad more for each step, beside the gate
-  set location [$gate getLocation]
-  for {} {$steps > 0} {incr steps -1} {
-    set pad_name eco_clock_pad_$added
-    set pad [odb::dbInst_create $block $pad_master $pad_name]
-    set output [odb::dbNet_create $block ${pad_name}_net]
-    $output setSigType CLOCK
-    set upper [$clock getNet]
-    $clock disconnect
-    [$pad findITerm A] connect $upper
-    [$pad findITerm Y] connect $output
-    $clock connect $output
-    $pad setLocation {*}$location
-    $pad setPlacementStatus PLACED
-    incr added
+  if {$steps > 0} {
+    add_pads $clock $steps
   }
 }
 puts "eco_clock: $removed pads removed, $added added, $hoisted gates one level up"
