@@ -87,17 +87,34 @@ dict for {name mean} $means {
     incr removed
     incr steps
   }
-  # still late without pads: the clock from one level up the spine's tree, as the tree's alignment does
+  # still late without pads: the clock from one or two levels up the spine's tree, whichever gain
+  # (the arrival at the gate's pin against that at the level's input) comes nearest the lateness
   if {$steps < 0} {
-    set tap [[clock_tiles::driver [$clock getNet]] getInst]
-    if {[string match clk_spine_tap_* [$tap getName]]} {
-      set upper [[$tap findITerm A] getNet]
+    set late [expr {-$steps * $pad_delay}]
+    set pin_arrival [get_property [get_pins $name/[[$clock getMTerm] getName]] arrival_max_rise]
+    set driver [[clock_tiles::driver [$clock getNet]] getInst]
+    set best ""
+    set best_gain 0.0
+    for {set level 1} {$level <= 2} {incr level} {
+      if {![regexp {^clk_spine_(tap|node)_} [$driver getName]]} {
+        break
+      }
+      set input [$driver findITerm A]
+      set gain [expr {$pin_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      if {$gain > $late + $pad_delay / 2} {
+        break
+      }
+      set best [$input getNet]
+      set best_gain $gain
+      set driver [[clock_tiles::driver $best] getInst]
+    }
+    if {$best ne ""} {
       $clock disconnect
-      $clock connect $upper
+      $clock connect $best
       incr hoisted
-      puts [format "eco_clock: %s at %.1f ps from %s's input, %d steps late" $name $mean [$tap getName] [expr {-$steps}]]
+      puts [format "eco_clock: %s at %.1f ps up to %s, %.1f ps of %.1f ps late" $name $mean [$best getName] $best_gain $late]
     } else {
-      puts [format "eco_clock: %s at %.1f ps has no pad left, %d steps late" $name $mean [expr {-$steps}]]
+      puts [format "eco_clock: %s at %.1f ps left %.1f ps late" $name $mean $late]
     }
   }
 
