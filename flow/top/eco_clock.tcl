@@ -87,8 +87,9 @@ dict for {name mean} $means {
     incr removed
     incr steps
   }
-  # still late without pads: the clock from one or two levels up the spine's tree, whichever gain
-  # (the arrival at the gate's pin against that at the level's input) comes nearest the lateness
+  # still late without pads: the clock from one or two levels up the spine's tree, the first whose
+  # gain (the arrival at the gate's pin against that at the level's input) covers the lateness, and
+  # pads for what it overshoots
   if {$steps < 0} {
     set late [expr {-$steps * $pad_delay}]
     set pin_arrival [get_property [get_pins $name/[[$clock getMTerm] getName]] arrival_max_rise]
@@ -99,20 +100,21 @@ dict for {name mean} $means {
       if {![regexp {^clk_spine_(tap|node)_} [$driver getName]]} {
         break
       }
-      set input [$driver findITerm A]
-      set gain [expr {$pin_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
-      if {$gain > $late + $pad_delay / 2} {
+      set best [[$driver findITerm A] getNet]
+      set best_gain [expr {$pin_arrival - [get_property [get_pins [$driver getName]/A] arrival_max_rise]}]
+      if {$best_gain >= $late - $pad_delay / 2} {
         break
       }
-      set best [$input getNet]
-      set best_gain $gain
       set driver [[clock_tiles::driver $best] getInst]
     }
     if {$best ne ""} {
       $clock disconnect
       $clock connect $best
+      set extra [expr {max(0, int(round(($best_gain - $late) / $pad_delay)))}]
+      add_pads $clock $extra
       incr hoisted
-      puts [format "eco_clock: %s at %.1f ps up to %s, %.1f ps of %.1f ps late" $name $mean [$best getName] $best_gain $late]
+      puts [format "eco_clock: %s at %.1f ps up to %s, %.1f ps gained for %.1f ps late, %d pads" \
+        $name $mean [$best getName] $best_gain $late $extra]
     } else {
       puts [format "eco_clock: %s at %.1f ps left %.1f ps late" $name $mean $late]
     }

@@ -1,0 +1,68 @@
+top-19-route: the top on the new grid, with its clock aligned after routing
+=============================================================================
+
+The top was built again from synthesis at 1b25226 on tile-13-rebuild's views, with the rail stacks
+of top-17-pdn, the route repair's net selection (40a536a) and three changes that top-18-route called
+for.
+
+* The tile's timing view gives each data input's setup and hold as a scalar, which holds only near the
+  slew of the tile's own constraints. In top-18-route a BUFx3 drove a tile's scan input through about
+  400 um of wire (70.2 fF, 272.7 ps at the pin), the top's view read the scalar setup, and flat timing
+  read 514 ps through the tile's first buffer, a setup miss of 97.5 ps. Each data input of the view now
+  carries a max_transition of 80 ps (``flow/tile/view_slew.tcl``), so the top's repair keeps the slew
+  there.
+* The broadcast's root gate kept registers over 144 by 53 um, and its far leaf arrived 85 ps after the
+  spine's other registers once routed. Gates are now cloned above 100 um of spread
+  (``CLOCK_GATE_SPREAD``), 21 clones in this run.
+* The spine's gates were padded to the latest gate. Here the latest was u_gate_weight's fourth clone,
+  whose branch has three buffer levels, at 570.1 ps, and the spine's flops came to a mean of 584.8 ps
+  with the tiles padded behind them (first tree, stopped). The target is now the 90th percentile, and
+  each gate above it first takes its clock from its tap's input.
+
+Tree and global route
+---------------------
+
+::
+
+  clock_spine align_gates: 130 gates, means 413.2 to 570.1 ps, target 521.0 ps
+  clock_spine hoist: u_gate_weight.u_icg_clone_4 from clk_spine_tap_16, mean 570.1 ps against 521.0 ps
+  clock_spine align_gates: after hoisting, means 413.2 to 557.2 ps
+  clock_tiles spine +1: spine flops mean 550.6 ps; tile pins 380.1 to 381.8 ps, mean 380.9; tile registers mean 546.4 ps
+
+The tree's repair inserted 5,558 hold buffers.
+Global routing within M7 ended with no overflow after its first round of extra iterations (5 min 48 s
+of routing, 46 min with the repair, against 68 min in top-18-route), at 67% utilization.
+The flow's view after its repair: setup +0.5 ps, hold +1.9 ps.
+
+Flat over the unit with the top's global routes (estimate) and signoff-tile-07's tiles::
+
+  clk: 88289 flops, min 509.1 ps, mean 537.3 ps, max 632.3 ps, spread 123.3 ps   (SS)
+    tiles 0 to 3 532.3 to 563.2 ps, tiles 4 to 7 509.1 to 539.5 ps
+    latest 632.3 u_broadcast.root_data_q[182]
+  clk: 88289 flops, min 362.6 ps, mean 388.7 ps, max 467.0 ps, spread 104.4 ps   (FF)
+  func SS setup +1.5 ps, hold +7.2 ps; func FF setup +148.4 ps, hold +0.8 ps
+
+The scan input's setup miss is gone at this stage.
+The clock still misses on two counts, which the route repair takes up (``flow/top/eco_clock.tcl``):
+the western tiles arrive 23 ps after the eastern ones, and the gate branches' means spread from
+521.3 to 606.5 ps (u_broadcast.u_root_gate.u_icg_clone_1 and g_bank[1]'s read gate the latest).
+
+Detailed route
+--------------
+
+The detailed route to iteration 7 took 2 h 7 min at eight threads (26.1 GB)::
+
+  [INFO DRT-0199]   Number of violations = 22463.   (iteration 0)
+  [INFO DRT-0199]   Number of violations = 2692.    (iteration 1)
+  [INFO DRT-0199]   Number of violations = 1757.    (iteration 2)
+  [INFO DRT-0199]   Number of violations = 237.     (iteration 3)
+  [INFO DRT-0199]   Number of violations = 144.     (iteration 4)
+  [INFO DRT-0199]   Number of violations = 93.      (iteration 5)
+  [INFO DRT-0199]   Number of violations = 75.      (iteration 6)
+  [INFO DRT-0199]   Number of violations = 65.      (iteration 7)
+
+None of the 65 touches the supply: the rail stacks of top-17-pdn removed the M3 class that made 45 of
+top-18-route's 47.
+They are signal shorts and spacings in two places: 50 at (180.2 to 181.6, 187.7 to 189.1) um in the
+spine above the weight buffer's west SRAMs, on M2 to M6, and 15 at (338.6 to 341.8, 123.7 to 145.7) um
+beside bank 1's scale macro, where top-18-route also left one.
