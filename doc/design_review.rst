@@ -68,10 +68,12 @@ where that stands.
      - A clock budget split by level gave 200 to 250 ps of skew at every tile boundary.
      - high
      - One arrival window for every flop of the unit, the top's flops delayed to the tiles' mean
-       arrival, and a tile tree built by the project's own script (``flow/tile/clock_tree.tcl``).
-     - ``make flat-clock`` on the routed top of top-18-route with the tiles of signoff-tile-07: every
-       flop 514.4 to 668.1 ps at SS, spread 153.7 ps, the tiles' flops 526.1 to 591.6 ps. Fails on
-       the top's own registers.
+       arrival, a tile tree built by the project's own script (``flow/tile/clock_tree.tcl``), and the
+       top's gate branches aligned again to the tiles on the routed database
+       (``flow/top/eco_clock.tcl``).
+     - ``make flat-clock`` on the routed top of top-19-route before its route repair, with the tiles
+       of signoff-tile-07: every flop 484.4 to 659.1 ps at SS, spread 174.6 ps, the tiles' flops 530.6
+       to 583.4 ps. Fails on the top's own branches; the alignment has not been routed yet.
    * - B2
      - A 90 um spine left no room for the macros and the horizontal buses.
      - high

@@ -4,7 +4,7 @@ Dabke-TCU integration
 ``dabke_tcu`` is a 2:4-sparse FP8 tensor unit for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 It multiplies blocks of 32 E4M3 activations by compressed 2:4 weight blocks, applies both E8M0 block
 scales and returns FP32 rows, with a peak of 1,024 dense-equivalent MACs per cycle.
-It is a hardened block of 670.68 x 335.34 um (224,906 um2, top-18-route) that holds eight hardened
+It is a hardened block of 670.68 x 335.34 um (224,906 um2, top-18-route and top-19-route) that holds eight hardened
 tiles ``tcu_tile`` of 153.90 x 102.60 um (15,790 um2, tile-13-rebuild) and twelve SRAM macros, with
 every signal port on its west edge.
 
@@ -19,8 +19,8 @@ The tile has SIGNOFF PASS in signoff-tile-07 (on tile-13-rebuild), but the top h
 yet.
 The last sign-off of the top (signoff-top-03, on top-15-route) failed drc and left slack, clocks,
 electrical, routing and lvs open.
-The latest top, top-18-route, was routed with 47 router violations left and has been neither
-repaired nor signed off.
+The latest top, top-19-route, was routed with 65 router violations left, none at the supply, and its
+route repair had not finished when this was written, so it has not been signed off.
 The hand-off views were last written from tile-12 and top-15-route (handoff-01), and they must be
 written again once a top passes sign-off.
 
@@ -33,7 +33,7 @@ facing the spine, which holds the SRAMs and the shared logic.
 ==========================  ==================================================================
 item                        value
 ==========================  ==================================================================
-die of ``dabke_tcu``        670.68 x 335.34 um, 2:1, spine 130.14 um (top-18-route)
+die of ``dabke_tcu``        670.68 x 335.34 um, 2:1, spine 130.14 um (top-19-route)
 die of ``tcu_tile``         153.90 x 102.60 um, 1.5:1 (tile-13-rebuild)
 signal routing              M2 to M7 at the top, M2 to M6 in the tile
 supply only                 M8 and M9
@@ -143,23 +143,24 @@ The latest flat figures, with the routed top's extraction and the tiles of signo
 =======================================  ======================  ======================  ===============
 figure                                   SS                      FF                      run
 =======================================  ======================  ======================  ===============
-every flop of the unit, routed           514.4 to 668.1 ps       343.5 to 482.3 ps       top-18-route
-mean arrival, routed                     556.2 ps                406.3 ps                top-18-route
-spread, routed                           153.7 ps                138.8 ps                top-18-route
-the tiles' flops, routed                 526.1 to 591.6 ps       382.7 to 440.3 ps       top-18-route
-every flop at global route (estimate)    527.7 to 583.0 ps       368.5 to 429.9 ps       top-18-route
-mean at global route (estimate)          560.5 ps                411.4 ps                top-18-route
-spread at global route (estimate)        55.3 ps                 61.4 ps                 top-18-route
-port to the tiles' pins (estimate)       380.4 to 382.1 ps       not measured            top-18-route
+every flop of the unit, routed           484.4 to 659.1 ps       not measured            top-19-route
+mean arrival, routed                     555.2 ps                not measured            top-19-route
+spread, routed                           174.6 ps                not measured            top-19-route
+the tiles' flops, routed                 530.6 to 583.4 ps       not measured            top-19-route
+every flop at global route (estimate)    509.1 to 632.3 ps       362.6 to 467.0 ps       top-19-route
+mean at global route (estimate)          537.3 ps                388.7 ps                top-19-route
+spread at global route (estimate)        123.3 ps                104.4 ps                top-19-route
+port to the tiles' pins, routed          363.0 to 387.7 ps       not measured            top-19-route
 tile pin to its registers, slow view     146.8 to 196.4 ps       not measured            tile-13-rebuild
 tile port register skew                  10.7 ps                 not measured            signoff-tile-07
 =======================================  ======================  ======================  ===============
 
-The estimates rest on placement parasitics (the tiles' pins) or on the top at global route.
-The routed top of top-18-route was not repaired.
-Its tiles' flops meet the 600 ps limit, but the top's own registers do not.
-The broadcast's root registers arrive at 656 to 668 ps and the activation loader's write registers
-at 514 ps, so the unit misses both the insertion and the spread limits.
+The routed figures are from the top's extraction before its route repair.
+The tiles' flops meet the 600 ps limit, but the top's own branches do not: the broadcast root gate's
+first clone is the latest (659.1 ps) and the reset synchronizers the earliest (484.4 ps), so the unit
+misses both the insertion and the spread limits.
+The route repair aligns those branches to the tiles' registers on the routed database, which had not
+been routed through when this was written.
 
 The ``clk`` port and ``rst_n`` share one band of the west edge, between the weight stream above and
 the activation stream below.
@@ -222,7 +223,8 @@ level          limit  VDD             VSS             run
 
 The top's figures rest on the SRAMs' typical-only view and on the SRAM powers that its sign-off
 configuration sets (5 mW for each 256x128 macro and 2 mW for each 256x32).
-top-18-route kept the grid of top-15-route, and its drop has not been measured by sign-off.
+top-19-route has the grid with the rail stacks of top-17-pdn (1.69% VDD and 1.75% VSS in a scratch
+run with sign-off's inputs), and its drop has not been measured by sign-off.
 
 Hand-off views
 --------------
@@ -271,10 +273,9 @@ integrating level applies its own.
 Each input's setup and hold in a view is a single figure taken at the input slew of the view's
 constraints, so the integrating level must keep the slew at the inputs near that.
 On top-18-route flat timing missed setup by 97.5 ps at a tile's first scan flop, fed from the top's
-scan input.
-The flow's own tile view, which the top is built with, therefore carries a ``max_transition`` of
-80 ps on every data input.
-The hand-off views carry no such limit.
+scan input through 400 um of wire at 272.7 ps of slew.
+Every view, the flow's and the hand-off's, therefore carries a ``max_transition`` of 80 ps on every
+data input, and that miss is gone in top-19-route.
 
 The top's views rest on the SRAMs' typical-only view at every corner and on the tile's views, so
 their timing figures are estimates.
@@ -290,7 +291,7 @@ The top's abstract and each of its timing views held 948 pins, its views 1,532 a
 netlist 48,372 cells with 8 tiles and 12 SRAMs.
 No integrating flow has used the views, and they have not been compared against flat timing of the
 unit.
-The views of tile-13-rebuild and top-18-route have not been written.
+The views of tile-13-rebuild and of a top after top-15-route have not been written.
 
 Tile abstract
 ~~~~~~~~~~~~~
@@ -363,8 +364,9 @@ BIST leaves every macro at zero and the weight image and both banks empty, and t
 again from bank 0.
 The testbench's ``bist`` run passed in sign-off's netlist simulation (gatesim, 20 of 20 runs) on the
 final netlist of top-15-route (signoff-top-03).
-It has not been run on the netlist of top-18-route, the first layout with the BIST compare
-registers.
+``make bist-gate`` starts BIST from the register port on the routed netlist of top-18-route, the
+first layout with the BIST compare registers, and passes (done 5,145 cycles after the start), and a
+stuck bit planted in any one macro's model is reported in that macro alone (bist-gate-01).
 
 Power
 -----
@@ -378,24 +380,22 @@ The SRAMs' figures rest on their typical-only view and are estimates.
 =====================  ===========================  ================  ============  ====================
 workload               standard cells of the unit   SRAMs (estimate)  of full load  run
 =====================  ===========================  ================  ============  ====================
-full load              374.91 mW                    34.44 mW                        signoff-top-02
-idle                   12.45 mW                     1.55 mW           3.3%          signoff-top-02
-two tiles busy         118.20 mW                    33.96 mW          31.5%         signoff-top-02
+full load              334.86 mW                    34.30 mW                        power-01
+idle                   27.60 mW                     1.55 mW           8.2%          power-01
+two tiles busy         117.68 mW                    33.92 mW          35.1%         power-01
 sign-off workload      392.456 mW, whole unit                                       signoff-top-03
                        (estimate)
 sign-off workload      30.8 mW, one tile                                            signoff-tile-07
 =====================  ===========================  ================  ============  ====================
 
-The three workloads of signoff-top-02 were measured by ``make power-ratios`` on the routed top of
-top-11-route with the tile of tile-10 and tile-11-eco, against limits of 15% for idle and 40% for
-two tiles.
-The full load splits into 45.13 mW for the top and 329.78 mW for the tiles.
+The three workloads of power-01 were measured by ``make power-ratios`` on the routed netlist and
+extraction of top-18-route (not repaired, not final) with the tile of tile-13-rebuild, against
+limits of 15% for idle and 40% for two tiles.
+The full load splits into 40.69 mW for the top and 294.18 mW for the tiles.
+signoff-top-02 had measured 374.91 mW, 3.3% and 31.5% on top-11-route with tile-10.
 Sign-off's figure of signoff-top-03 is on top-15-route (recorded in runs/signoff.csv), and that of
 signoff-tile-07 on tile-13-rebuild.
-
-The three workloads have not been measured on the current netlists (top-18-route with the tile of
-tile-13-rebuild).
-``make power-ratios`` produces them from the final netlists that ``make signoff`` leaves, and
+``make power-ratios`` measures the final netlists that ``make signoff`` leaves, and
 ``signoff run signoff/dabke_tcu.toml`` gives sign-off's figure of the unit.
 
 Open items
@@ -408,17 +408,16 @@ item              state
 ================  ===================================================================================
 ``slack``         The routed top of top-15-route misses setup by 25.5 ps at SS on 2 endpoints, hold
                   by 18.7 ps at FF on 388 and hold by 11.4 ps at SS on 7 (signoff-top-03).
-``routing``       The detailed route of top-18-route ended with 47 violations, 45 of them M3 against
-                  the supply's rail stacks, and the narrower rail stacks and route repair of
-                  top-17-pdn have not run in a full route.
+``routing``       The detailed route of top-19-route ended with 65 violations, none at the supply, and
+                  its route repair had not finished (top-19-route).
 ``clocks``        16 of the 13,403 clock pins of top-15-route reach 144.5 ps of slew at TT against
                   60 ps (signoff-top-03), and the ten clock buffers that top-16-eco added are not
                   routed.
-``flat_clock``    Every flop of top-18-route sees the clock 514.4 to 668.1 ps after the port at SS,
-                  a spread of 153.7 ps, against 600 ps and 100 ps, with the misses on the top's own
-                  registers (top-18-route).
-``flat_timing``   Flat over top-18-route in ``func``, setup misses by 97.5 ps and hold by 19.5 ps at
-                  SS and hold by 34.4 ps at FF, and ``shift`` was not recorded (top-18-route).
+``flat_clock``    Every flop of top-19-route sees the clock 484.4 to 659.1 ps after the port at SS,
+                  a spread of 174.6 ps, against 600 ps and 100 ps, with the misses on the top's own
+                  branches, before its route repair (top-19-route).
+``flat_timing``   Flat over top-19-route in ``func`` at SS, before its route repair, setup misses by
+                  101.1 ps and hold by 13.4 ps, and ``shift`` was not recorded (top-19-route).
 ``electrical``    353 data pins of top-15-route exceed the 320 ps slew limit at SS (worst 460.2 ps)
                   and one output its capacitance limit (signoff-top-03), and the 161 slew buffers
                   of top-16-eco are not routed.

@@ -405,10 +405,20 @@ macros' 50 ps hold time without rows of hold buffers.
 =================================  ==============  ================================================
 part of the path (SS)              time            from
 =================================  ==============  ================================================
-port to the tiles' clock pins      380.4 to 382.1  the top's tree, placement parasitics (top-18)
+port to the tiles' clock pins      380.1 to 381.8  the top's tree, placement parasitics (top-19)
+port to the tiles' clock pins      363.0 to 387.7  the routed top's extraction (top-19)
 tile pin to its registers          146.8 to 196.4  the routed tile's view (tile-13-rebuild)
-every flop of the unit             527.7 to 583.0  flat, the top at global route (estimate, top-18)
+the tiles' flops                   530.6 to 583.4  flat, routed and extracted (top-19)
+every flop of the unit             538.1 to 588.5  flat, the top after its tree (estimate, top-19)
+every flop of the unit             484.4 to 659.1  flat, routed and extracted, before the route
+                                                   repair (top-19)
 =================================  ==============  ================================================
+
+Routing moves the top's gate branches by up to 80 ps against their placement estimate, more than the
+window allows, so the branches are aligned once more on the routed database with its extraction
+(``flow/top/eco_clock.tcl``).
+The tiles' gates are padded to the latest tile pin, and each gate branch is padded, or loses pads,
+or takes its clock from higher in the spine's tree, toward the tiles' registers' mean.
 
 A lower bound follows from the floorplan.
 The farthest tile flop lies about 830 um of wire from the clock port, which takes 360 to 420 ps at

@@ -66,3 +66,54 @@ top-18-route's 47.
 They are signal shorts and spacings in two places: 50 at (180.2 to 181.6, 187.7 to 189.1) um in the
 spine above the weight buffer's west SRAMs, on M2 to M6, and 15 at (338.6 to 341.8, 123.7 to 145.7) um
 beside bank 1's scale macro, where top-18-route also left one.
+
+Flat over the unit with the routed top's extraction (OpenRCX, the platform's rules, before the route
+repair) and signoff-tile-07's tiles::
+
+  clk: 88289 flops, min 484.4 ps, mean 555.2 ps, max 659.1 ps, spread 174.6 ps   (SS)
+    tiles 0 to 3 546.7 to 583.4 ps, tiles 4 to 7 530.6 to 570.5 ps
+    latest  659.1 u_broadcast.root_data_q[182]
+    earliest 484.4 u_core_reset_sync.u_sync.stage2
+  func SS setup -101.1 ps (m_res_axis_tready into u_collector.out_data_q[24]), hold -13.4 ps
+
+Every tile's flops arrive within 600 ps again (530.6 to 583.4 ps), and the misses are the top's own
+branches, as in top-18-route.
+The broadcast's root gate, now cloned, is still the latest: its first clone arrives 627.8 ps on average
+in the flow's extracted view, 76 ps after the tiles' registers, and its buffers' wires into the bank
+SRAMs' channels took 78.5 ps for one leaf at global route already.
+
+Route repair
+------------
+
+The route repair read the extraction (setup -72.8 ps, hold -37.3 ps, 286 slew misses in the flow's
+view) and aligned the clock first (``eco_clock.tcl``)::
+
+  eco_clock: tile registers mean 551.9 ps; 130 gate branches, means 490.0 to 627.8 ps
+  eco_clock: u_broadcast.u_root_gate.u_icg_clone_1 at 627.8 ps up to clk_spine_node_4_4_net, 59.3 ps of 80.0 ps late
+  eco_clock: u_collector.g_tile\[5\].g_hop.u_hop_gate.u_icg at 592.5 ps left 48.0 ps late
+  eco_clock: 19 pads removed, 117 added, 3 gates one level up
+
+The eastern tiles' gates took one or two pads, and eight gate branches stayed 16 to 48 ps late because
+one level up gained more than their lateness; the alignment now pads back such an overshoot
+(cd7a25f), which this run did not have.
+After the clock, the repair reached +3.2 ps setup and +8.0 ps hold in its own view (the changed nets
+estimated), with 145 slew misses left, and marked 3,875 nets to route again, most of them for 1,859
+pins with a wire cut at a gcell edge.
+Routing those nets again took as long as a full route: iteration 0 left 11,507 violations after
+35 minutes, and the route had not finished when the working window closed, so this run has no
+repaired database, no final extraction and no sign-off.
+
+=============================================  ==================  ==================
+figure (SS, flat, routed and extracted)        top-18-route        top-19-route
+=============================================  ==================  ==================
+tiles' flops                                   526.1 to 591.6 ps   530.6 to 583.4 ps
+every flop of the unit                         514.4 to 668.1 ps   484.4 to 659.1 ps
+spread                                         153.7 ps            174.6 ps
+latest flops                                   broadcast root      broadcast root
+func setup at SS, before repair                -97.5 ps            -101.1 ps
+router violations after iteration 7            47 (45 at supply)   65 (none at supply)
+global route                                   68 min              46 min
+=============================================  ==================  ==================
+
+Not run on this layout: the route repair's route to its end, the finish, sign-off, scan shift and
+power.

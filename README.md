@@ -19,21 +19,17 @@ own clock tree (SIGNOFF PASS, signoff-tile-07): every gate is cloned to groups o
 registers and fanned out from the clock pin in two BUFx24 levels, and its registers see the clock
 146.8 to 196.4 ps after the pin at SS, routed and extracted (265.2 ps at the latest with the tree
 builder's tree, tile-12-rebuild).
-The top was built again around that tile (top-18-route, 224,906 um2) and routed in detail within M7
-with 47 router violations left, 45 of them M3 shorts and spacings at the supply's rail stacks.
-It was not repaired on its routed database and has not been signed off.
-Flat over the unit with the routed top's extraction, every flop sees the clock 514.4 to 668.1 ps after the port at
-SS, spread 153.7 ps (top-18-route), against 597.3 to 741.0 ps, spread 143.7 ps, on top-15-route.
-The tiles' flops now arrive at 526.1 to 591.6 ps, inside the 600 ps limit, and the misses are the
-top's own registers: the broadcast's root registers at 656 to 668 ps and the activation loader's
-write registers at 514 ps.
-At global route, before the wires were drawn, the same check read 527.7 to 583.0 ps, spread 55.3 ps
-(estimate).
-The rail stacks now land on M3 as four single cuts, which cleared the M3 violations in a fresh route
-of five windows around the old sites, and the route repair now routes again the nets whose wires the
-router cut on a pin, the cause of its DRT-1231 stops (top-17-pdn); neither has run in a full route.
-Until a routed top has been repaired and routed again, `make signoff` stops at the top's route
-repair.
+The top was built again around that tile with the new rail stacks (top-19-route, 224,906 um2) and
+routed in detail within M7 with 65 router violations left, none of them at the supply (47, 45 at the
+rail stacks, in top-18-route).
+Flat over the unit with the routed top's extraction, before the route repair, every flop sees the
+clock 484.4 to 659.1 ps after the port at SS, spread 174.6 ps; the tiles' flops arrive at 530.6 to
+583.4 ps, inside the 600 ps limit, and the misses are the top's own branches (the broadcast's root
+registers the latest, the reset synchronizers the earliest).
+The route repair now aligns the top's gate branches and the tiles' gates to the tiles' registers on
+the routed database (flow/top/eco_clock.tcl) before its timing repair, which reached +3.2 ps setup
+and +8.0 ps hold in its own view on top-19-route; its route of the 3,875 nets it changed did not
+finish in the run's window, so no repaired top exists yet and `make signoff` has not run on this top.
 The last sign-off of the top (signoff-top-03, on top-15-route) failed drc and left slack, clocks,
 electrical, routing and lvs open; the items are listed in signoff/pending.
 The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and three changes have been made since for
@@ -52,19 +48,20 @@ from its clock tree are estimates.
 | sustained throughput, K = 1,024 GEMM | at least 921.6 MACs per cycle | 933.94 (8,982 cycles) | bench workload, 238a0ac and signoff-tile-05 |
 | core clock at SS, tile | 1.0 GHz | +33.5 ps setup at SS, +3.1 ps hold, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-07 (tile-13-rebuild), 361e2b2 |
 | core clock at SS, top (tree) | 1.0 GHz | +0.9 ps after repair in the flow's view with the project's spine tree; flat -13.6 ps setup at SS, -1.0 ps hold at FF, -74.3 ps hold in shift (estimates, miss) | top-13-cts, 5005667 |
-| core clock at SS, top (global route) | 1.0 GHz | -15.9 ps setup (the configuration gate's enable) and +8.0 ps hold after repair, within M7 (estimate, miss); with the platform's track reduction on M4 to M7 the repair stalled at -106.9 ps and -206.9 ps | top-15-grt, cdb536b; top-13-grt, 4695a6c |
+| core clock at SS, top (global route) | 1.0 GHz | +0.5 ps setup and +1.9 ps hold after repair in the flow's view; flat +1.5 ps setup and +7.2 ps hold at SS, +0.8 ps hold at FF on the global routes (estimates) | top-19-route at global route, 1b25226 |
 | core clock at SS, top (routed) | 1.0 GHz | -25.5 ps setup at SS (2 endpoints), -18.7 ps hold at FF (388), -11.4 ps hold at SS (7), every mode, routed and extracted (miss); top-11-route had -209.6 ps | signoff-top-03 (top-15-route), 42e2ea2; signoff-top-01 |
 | tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | make tile-floorplan-check on tile-13-rebuild; signoff-tile-07 |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-18 tree |
-| clock insertion delay | at most 600 ps | tile alone 146.8 to 196.4 ps at SS (view of the routed tile); the whole unit 514.4 to 668.1 ps flat at SS, routed and extracted without repair, the tiles' flops 526.1 to 591.6 ps and the top's own 514.4 to 668.1 ps (miss); 527.7 to 583.0 ps at global route (estimate) | tile-13-rebuild; make flat-clock on top-18-route, 361e2b2 |
-| clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 153.7 ps at SS flat, routed and extracted without repair (miss; 55.3 ps at global route, estimate) | tile-13-rebuild; make flat-clock on top-18-route, 361e2b2 |
+| clock insertion delay | at most 600 ps | tile alone 146.8 to 196.4 ps at SS (view of the routed tile); the whole unit 484.4 to 659.1 ps flat at SS, routed and extracted before the route repair, the tiles' flops 530.6 to 583.4 ps and the top's own 484.4 to 659.1 ps (miss); 509.1 to 632.3 ps on the global routes (estimate) | tile-13-rebuild; make flat-clock on top-19-route, 1b25226 |
+| clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 174.6 ps at SS flat, routed and extracted before the route repair (miss; 123.3 ps at SS and 104.4 ps at FF on the global routes, estimates) | tile-13-rebuild; make flat-clock on top-19-route, 1b25226 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 9.8% (tree) | make slvt-share on tile-13-rebuild and the top-18 tree |
 | static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.48% (VDD), 0.45% (VSS); top 1.67% (VDD), 1.75% (VSS) at the workload's power, estimates on the SRAMs' typical views | signoff-tile-07; signoff-top-03 |
-| idle standard-cell power | at most 15% of full load | 3.3% (12.45 of 374.91 mW at TT) on the netlists of top-11-route and tile-10, both since rebuilt | make power-ratios on top-11-route (signoff-top-02) |
-| two of eight tiles busy | at most 40% of full load | 31.5% (118.20 mW) on the netlists of top-11-route and tile-10, both since rebuilt | make power-ratios on top-11-route (signoff-top-02) |
+| idle standard-cell power | at most 15% of full load | 8.2% (27.60 of 334.86 mW at TT) on the routed netlist of top-18-route (not repaired) with tile-13-rebuild | make power-ratios, power-01, 1b25226 |
+| two of eight tiles busy | at most 40% of full load | 35.1% (117.68 mW) on the same netlists | make power-ratios, power-01, 1b25226 |
 | tile power, workload | none | 30.8 mW at TT | signoff-tile-07 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and the top-18 tree |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
+| BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, done 5,145 cycles after the start) and a stuck bit in each macro reported in that macro alone, on the routed netlist of top-18-route (not final) | make bist-gate, bist-gate-01, 92e6595 |
 | scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342 (9,366 of 9,366 flops shifted through on tile-13-rebuild), top 7 x 1,905/1,906 and 64; 88,331 of 88,331 flops shifted through on top-13-cts | make scan-shift-tile on tile-13-rebuild; scan-shift-top on top-13-cts |
 | no control output unknown after reset | every control output | met at both levels: the top's RTL, the routed tile netlist with its scan chains, and the top with that netlist in all eight tiles (`scan_out` held at 0 outside shift) | make four-state on tile-13-rebuild, f4ddc6b |
 | tile cells | 26,000 planned, 52,000 ceiling, 1.5 x after synthesis | 56,696 after synthesis, 58,705 routed without taps and fill | signoff-tile-05 (tile-10) |
