@@ -14,6 +14,9 @@ EDGE_ROWS = 2
 # The SRAMs' first pins lie at their lower edge on M4; with the macros flush on the tiles' edge the
 # router ran those wires along the tile's obstruction and left spacing violations (top-11-route).
 SRAM_CLEARANCE_ROWS = 4
+# The two scale macros were stacked edge to edge, and the upper one's bottom pin left an M4 spacing
+# against the lower one's obstruction in every route (top-18-route, top-19-route).
+STACK_GAP_ROWS = 4
 PIN_CLEARANCE = 1.0
 WEIGHT_CHANNEL = 12.0
 ACT_CHANNEL = 8.0
@@ -122,7 +125,7 @@ for gap, items in enumerate(groups):
                 lines.append(f"place_macro -macro_name {{{inst.getName()}}} -location {{{x:.3f} {y:.3f}}} "
                              f"-orientation {orient}")
                 sram_boxes.append((x, y, x + width, y + height))
-                y += height
+                y += height + STACK_GAP_ROWS * ROW_HEIGHT
             if y > spine_high:
                 sys.exit("sram stack is taller than the spine")
         x += width
