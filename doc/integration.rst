@@ -19,8 +19,8 @@ The tile has SIGNOFF PASS in signoff-tile-07 (on tile-13-rebuild), but the top h
 yet.
 The last sign-off of the top (signoff-top-03, on top-15-route) failed drc and left slack, clocks,
 electrical, routing and lvs open.
-The latest top, top-19-route, was routed with 65 router violations left, none at the supply, and its
-route repair had not finished when this was written, so it has not been signed off.
+The latest top, top-19-route, was routed and repaired on its routed database with one router
+violation left, and it has not been signed off.
 The hand-off views were last written from tile-12 and top-15-route (handoff-01), and they must be
 written again once a top passes sign-off.
 
@@ -143,6 +143,9 @@ The latest flat figures, with the routed top's extraction and the tiles of signo
 =======================================  ======================  ======================  ===============
 figure                                   SS                      FF                      run
 =======================================  ======================  ======================  ===============
+every flop of the unit, finished         508.9 to 678.6 ps       not measured            top-19-route
+spread, finished                         169.8 ps                not measured            top-19-route
+the tiles' flops, finished               538.4 to 585.5 ps       not measured            top-19-route
 every flop of the unit, routed           484.4 to 659.1 ps       not measured            top-19-route
 mean arrival, routed                     555.2 ps                not measured            top-19-route
 spread, routed                           174.6 ps                not measured            top-19-route
@@ -155,12 +158,14 @@ tile pin to its registers, slow view     146.8 to 196.4 ps       not measured   
 tile port register skew                  10.7 ps                 not measured            signoff-tile-07
 =======================================  ======================  ======================  ===============
 
-The routed figures are from the top's extraction before its route repair.
+The routed figures are from the top's extraction before its route repair, the finished ones after
+it.
 The tiles' flops meet the 600 ps limit, but the top's own branches do not: the broadcast root gate's
 first clone is the latest (659.1 ps) and the reset synchronizers the earliest (484.4 ps), so the unit
 misses both the insertion and the spread limits.
-The route repair aligns those branches to the tiles' registers on the routed database, which had not
-been routed through when this was written.
+The route repair aligned those branches to the tiles' registers on the routed database, but they
+moved further than its view predicted (the broadcast root 50 ps early, the weight buffer's macro-2
+read branch 100 ps late).
 
 The ``clk`` port and ``rst_n`` share one band of the west edge, between the weight stream above and
 the activation stream below.
@@ -408,16 +413,16 @@ item              state
 ================  ===================================================================================
 ``slack``         The routed top of top-15-route misses setup by 25.5 ps at SS on 2 endpoints, hold
                   by 18.7 ps at FF on 388 and hold by 11.4 ps at SS on 7 (signoff-top-03).
-``routing``       The detailed route of top-19-route ended with 65 violations, none at the supply, and
-                  its route repair had not finished (top-19-route).
+``routing``       The route repair of top-19-route ended with one M4 spacing between the stacked
+                  scale macros, which the floorplan now separates (top-19-route).
 ``clocks``        16 of the 13,403 clock pins of top-15-route reach 144.5 ps of slew at TT against
                   60 ps (signoff-top-03), and the ten clock buffers that top-16-eco added are not
                   routed.
-``flat_clock``    Every flop of top-19-route sees the clock 484.4 to 659.1 ps after the port at SS,
-                  a spread of 174.6 ps, against 600 ps and 100 ps, with the misses on the top's own
-                  branches, before its route repair (top-19-route).
-``flat_timing``   Flat over top-19-route in ``func`` at SS, before its route repair, setup misses by
-                  101.1 ps and hold by 13.4 ps, and ``shift`` was not recorded (top-19-route).
+``flat_clock``    Every flop of the finished top-19-route sees the clock 508.9 to 678.6 ps after the
+                  port at SS, a spread of 169.8 ps, against 600 ps and 100 ps, with the misses on
+                  the top's own branches (top-19-route).
+``flat_timing``   Flat over the finished top-19-route in ``func`` at SS, setup misses by 89.0 ps and
+                  hold by 9.5 ps, and ``shift`` was not recorded (top-19-route).
 ``electrical``    353 data pins of top-15-route exceed the 320 ps slew limit at SS (worst 460.2 ps)
                   and one output its capacitance limit (signoff-top-03), and the 161 slew buffers
                   of top-16-eco are not routed.

@@ -1,9 +1,9 @@
 top-19-route: the top on the new grid, with its clock aligned after routing
 =============================================================================
 
-The top was built again from synthesis at 1b25226 on tile-13-rebuild's views, with the rail stacks
-of top-17-pdn, the route repair's net selection (40a536a) and three changes that top-18-route called
-for.
+The top was built again from synthesis at 1b25226 on tile-13-rebuild's views (the tree at 0f4c45c,
+the route repair at 91c4217), with the rail stacks of top-17-pdn, the route repair's net selection
+(40a536a) and three changes that top-18-route called for.
 
 * The tile's timing view gives each data input's setup and hold as a scalar, which holds only near the
   slew of the tile's own constraints. In top-18-route a BUFx3 drove a tile's scan input through about
@@ -99,9 +99,49 @@ one level up gained more than their lateness; the alignment now pads back such a
 After the clock, the repair reached +3.2 ps setup and +8.0 ps hold in its own view (the changed nets
 estimated), with 145 slew misses left, and marked 3,875 nets to route again, most of them for 1,859
 pins with a wire cut at a gcell edge.
-Routing those nets again took as long as a full route: iteration 0 left 11,507 violations after
-35 minutes, and the route had not finished when the working window closed, so this run has no
-repaired database, no final extraction and no sign-off.
+Routing those nets again took about 1 h 40 min at eight threads, nearly a full route::
+
+  [INFO DRT-0199]   Number of violations = 11507.   (iteration 0)
+  [INFO DRT-0199]   Number of violations = 1329.    (iteration 1)
+  [INFO DRT-0199]   Number of violations = 1209.    (iteration 2)
+  [INFO DRT-0199]   Number of violations = 27.      (iteration 3)
+  [INFO DRT-0199]   Number of violations = 1.       (iteration 7)
+
+The last violation is an M4 spacing at (338.60, 145.68) um between the upper scale macro's pin
+``macro_scale_out[0]`` and the lower one's obstruction, where the two macros stand edge to edge; the
+floorplan now leaves four rows between them (8fa2f99, not yet in a run).
+
+Finished (fill, the flow's extraction, GDS merge with the tile) and checked flat with signoff-tile-07's
+tiles::
+
+  clk: 88289 flops, min 508.9 ps, mean 558.7 ps, max 678.6 ps, spread 169.8 ps   (SS)
+    tiles 538.4 to 585.5 ps
+    latest  678.6 u_wgt_buffer.g_macro[2].read_data_q[69]
+    earliest 508.9 u_broadcast.root_row_q[2]
+  func SS setup -89.0 ps (TNS -6.47 ns), hold -9.5 ps
+
+The tiles' gates came within 47 ps of each other (538.4 to 585.5 ps, 53 ps before), and the tiles
+stay inside 600 ps.
+The gate branches did not land where the repair's view put them, because the nets that it changed
+kept their old parasitics in that view: the broadcast root's clone, moved two levels up for 59.3 ps,
+came 50 ps before the tiles instead of on them, and the weight buffer's macro-2 read branch, which
+also took one of the repair's slow-pin buffers (``eco_clock_4``, 11 clock pins), came 100 ps after.
+A second alignment on the repaired route's own extraction is the next step.
+The flow's final report reads setup -83.7 ps, from ``m_res_axis_tready`` (450 ps of input budget)
+into the collector's 256 output registers, hold -37.3 ps and slew up to 570.4 ps on the collector's
+hop registers; the result stream's ready fans out across the spine within 550 ps, which a register
+slice would cut.
+
+The project's own checks on the finished databases::
+
+  scan shift: tile 9,366 of 9,366 flops, top with eight tiles 88,353 of 88,353: SCAN SHIFT PASS
+  four-state: top RTL, tile netlist, top with the tile netlist: FOUR STATE PASS
+  SRAM ENABLE PASS
+  SLVT: tile 8.3% of 57,985 logic cells, top 8.1% of 53,389
+  gated: tile 99.6%, top 98.8% (13,266 of 13,425), unit 99.8%
+  tile floorplan check passed
+  bist-gate on 6_final.v: BIST GATE PASS (done 5,145 cycles after the start), a stuck bit in macro 7
+  reported as macro 7 alone
 
 =============================================  ==================  ==================
 figure (SS, flat, routed and extracted)        top-18-route        top-19-route
@@ -112,8 +152,12 @@ spread                                         153.7 ps            174.6 ps
 latest flops                                   broadcast root      broadcast root
 func setup at SS, before repair                -97.5 ps            -101.1 ps
 router violations after iteration 7            47 (45 at supply)   65 (none at supply)
+every flop after the route repair              not run             508.9 to 678.6 ps
+spread after the route repair                  not run             169.8 ps
+router violations after the route repair       not run             1
 global route                                   68 min              46 min
 =============================================  ==================  ==================
 
-Not run on this layout: the route repair's route to its end, the finish, sign-off, scan shift and
-power.
+Not run on this layout: sign-off, and flat timing in shift mode at the time of writing.
+
+The picture (runs/dabke_tcu_routed.png) is the finished top, drawn from its GDS up to M6.

@@ -9,7 +9,7 @@ The unit peaks at 1,024 dense-equivalent MACs per cycle.
 
 ![The routed top, metal layers M2 to M6: eight tiles above and below the spine, whose horizontal buses run on M6 (pink)](runs/dabke_tcu_routed.png)
 
-The picture is the routed top of top-18-route with the signed-off tile of tile-13-rebuild merged, drawn from its GDS
+The picture is the finished top of top-19-route with the signed-off tile of tile-13-rebuild merged, drawn from its GDS
 by flow/tile/plot_layout.py up to M6 (the supply straps on M7 to M9 would cover the die).
 The routed tile is in runs/tcu_tile_routed.png (run tile-13-rebuild, metal layers M2 to M6).
 
@@ -27,9 +27,13 @@ clock 484.4 to 659.1 ps after the port at SS, spread 174.6 ps; the tiles' flops 
 583.4 ps, inside the 600 ps limit, and the misses are the top's own branches (the broadcast's root
 registers the latest, the reset synchronizers the earliest).
 The route repair now aligns the top's gate branches and the tiles' gates to the tiles' registers on
-the routed database (flow/top/eco_clock.tcl) before its timing repair, which reached +3.2 ps setup
-and +8.0 ps hold in its own view on top-19-route; its route of the 3,875 nets it changed did not
-finish in the run's window, so no repaired top exists yet and `make signoff` has not run on this top.
+the routed database (flow/top/eco_clock.tcl) before its timing repair, and its route left one
+violation (an M4 spacing between the two stacked scale macros, which the floorplan now separates).
+After it the tiles' flops came within 538.4 to 585.5 ps, but the top's branches moved further than
+its view predicted (508.9 to 678.6 ps, spread 169.8 ps), and flat setup misses by 89.0 ps on the
+result stream's ready; sign-off has not run on this top.
+Scan shift (88,353 of 88,353 flops), the four-state reset checks, the SRAM enables and BIST from the
+register port pass on its final netlist.
 The last sign-off of the top (signoff-top-03, on top-15-route) failed drc and left slack, clocks,
 electrical, routing and lvs open; the items are listed in signoff/pending.
 The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and three changes have been made since for
@@ -49,20 +53,20 @@ from its clock tree are estimates.
 | core clock at SS, tile | 1.0 GHz | +33.5 ps setup at SS, +3.1 ps hold, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-07 (tile-13-rebuild), 361e2b2 |
 | core clock at SS, top (tree) | 1.0 GHz | +0.9 ps after repair in the flow's view with the project's spine tree; flat -13.6 ps setup at SS, -1.0 ps hold at FF, -74.3 ps hold in shift (estimates, miss) | top-13-cts, 5005667 |
 | core clock at SS, top (global route) | 1.0 GHz | +0.5 ps setup and +1.9 ps hold after repair in the flow's view; flat +1.5 ps setup and +7.2 ps hold at SS, +0.8 ps hold at FF on the global routes (estimates) | top-19-route at global route, 1b25226 |
-| core clock at SS, top (routed) | 1.0 GHz | -25.5 ps setup at SS (2 endpoints), -18.7 ps hold at FF (388), -11.4 ps hold at SS (7), every mode, routed and extracted (miss); top-11-route had -209.6 ps | signoff-top-03 (top-15-route), 42e2ea2; signoff-top-01 |
+| core clock at SS, top (routed) | 1.0 GHz | flat -89.0 ps setup (m_res_axis_tready into the collector's output registers) and -9.5 ps hold at SS on the finished top; the flow's final view -83.7 ps setup, -37.3 ps hold (miss); signoff-top-03 had -25.5 ps setup at SS, -18.7 ps hold at FF on top-15-route | make flat-timing on top-19-route; signoff-top-03 |
 | tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | make tile-floorplan-check on tile-13-rebuild; signoff-tile-07 |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-18 tree |
-| clock insertion delay | at most 600 ps | tile alone 146.8 to 196.4 ps at SS (view of the routed tile); the whole unit 484.4 to 659.1 ps flat at SS, routed and extracted before the route repair, the tiles' flops 530.6 to 583.4 ps and the top's own 484.4 to 659.1 ps (miss); 509.1 to 632.3 ps on the global routes (estimate) | tile-13-rebuild; make flat-clock on top-19-route, 1b25226 |
-| clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 174.6 ps at SS flat, routed and extracted before the route repair (miss; 123.3 ps at SS and 104.4 ps at FF on the global routes, estimates) | tile-13-rebuild; make flat-clock on top-19-route, 1b25226 |
-| SLVT share at each level | at most 28% | tile 8.3% (routed), top 9.8% (tree) | make slvt-share on tile-13-rebuild and the top-18 tree |
+| clock insertion delay | at most 600 ps | tile alone 146.8 to 196.4 ps at SS (view of the routed tile); the whole unit 508.9 to 678.6 ps flat at SS on the finished top, the tiles' flops 538.4 to 585.5 ps and the top's own 508.9 to 678.6 ps (miss); 484.4 to 659.1 ps before the route repair | tile-13-rebuild; make flat-clock on top-19-route, 91c4217 |
+| clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 169.8 ps at SS flat on the finished top (miss); 174.6 ps before the route repair; 123.3 ps at SS and 104.4 ps at FF on the global routes (estimates) | tile-13-rebuild; make flat-clock on top-19-route, 91c4217 |
+| SLVT share at each level | at most 28% | tile 8.3% (routed), top 8.1% (finished) | make slvt-share on tile-13-rebuild and top-19-route |
 | static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.48% (VDD), 0.45% (VSS); top 1.67% (VDD), 1.75% (VSS) at the workload's power, estimates on the SRAMs' typical views | signoff-tile-07; signoff-top-03 |
 | idle standard-cell power | at most 15% of full load | 8.2% (27.60 of 334.86 mW at TT) on the routed netlist of top-18-route (not repaired) with tile-13-rebuild | make power-ratios, power-01, 1b25226 |
 | two of eight tiles busy | at most 40% of full load | 35.1% (117.68 mW) on the same netlists | make power-ratios, power-01, 1b25226 |
 | tile power, workload | none | 30.8 mW at TT | signoff-tile-07 |
-| flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and the top-18 tree |
+| flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and top-19-route |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
-| BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, done 5,145 cycles after the start) and a stuck bit in each macro reported in that macro alone, on the routed netlist of top-18-route (not final) | make bist-gate, bist-gate-01, 92e6595 |
-| scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342 (9,366 of 9,366 flops shifted through on tile-13-rebuild), top 7 x 1,905/1,906 and 64; 88,331 of 88,331 flops shifted through on top-13-cts | make scan-shift-tile on tile-13-rebuild; scan-shift-top on top-13-cts |
+| BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, done 5,145 cycles after the start) on the final netlist of top-19-route, and a stuck bit in macro 7 reported in that macro alone (each of the twelve in turn on top-18-route) | make bist-gate on top-19-route; bist-gate-01, 92e6595 |
+| scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342, top 7 x 1,905/1,906 and 64; 9,366 of 9,366 tile flops and 88,353 of 88,353 unit flops shifted through | make scan-shift-tile on tile-13-rebuild; scan-shift-top on top-19-route |
 | no control output unknown after reset | every control output | met at both levels: the top's RTL, the routed tile netlist with its scan chains, and the top with that netlist in all eight tiles (`scan_out` held at 0 outside shift) | make four-state on tile-13-rebuild, f4ddc6b |
 | tile cells | 26,000 planned, 52,000 ceiling, 1.5 x after synthesis | 56,696 after synthesis, 58,705 routed without taps and fill | signoff-tile-05 (tile-10) |
 | top's own cells | 15,000 planned, 30,000 ceiling | 30,868 after synthesis, 45,934 after the tree without taps | top-09-cts |
