@@ -385,18 +385,18 @@ The SRAMs' figures rest on their typical-only view and are estimates.
 =====================  ===========================  ================  ============  ====================
 workload               standard cells of the unit   SRAMs (estimate)  of full load  run
 =====================  ===========================  ================  ============  ====================
-full load              334.86 mW                    34.30 mW                        power-01
-idle                   27.60 mW                     1.55 mW           8.2%          power-01
-two tiles busy         117.68 mW                    33.92 mW          35.1%         power-01
+full load              336.20 mW                    34.30 mW                        power-01
+idle                   27.38 mW                     1.55 mW           8.1%          power-01
+two tiles busy         117.61 mW                    33.92 mW          35.0%         power-01
 sign-off workload      392.456 mW, whole unit                                       signoff-top-03
                        (estimate)
 sign-off workload      30.8 mW, one tile                                            signoff-tile-07
 =====================  ===========================  ================  ============  ====================
 
-The three workloads of power-01 were measured by ``make power-ratios`` on the routed netlist and
-extraction of top-18-route (not repaired, not final) with the tile of tile-13-rebuild, against
-limits of 15% for idle and 40% for two tiles.
-The full load splits into 40.69 mW for the top and 294.18 mW for the tiles.
+The three workloads of power-01 were measured by ``make power-ratios`` on the finished netlist and
+extraction of top-19-route with the tile of tile-13-rebuild, against limits of 15% for idle and 40%
+for two tiles.
+The full load splits into 42.02 mW for the top and 294.18 mW for the tiles.
 signoff-top-02 had measured 374.91 mW, 3.3% and 31.5% on top-11-route with tile-10.
 Sign-off's figure of signoff-top-03 is on top-15-route (recorded in runs/signoff.csv), and that of
 signoff-tile-07 on tile-13-rebuild.
@@ -422,7 +422,9 @@ item              state
                   port at SS, a spread of 169.8 ps, against 600 ps and 100 ps, with the misses on
                   the top's own branches (top-19-route).
 ``flat_timing``   Flat over the finished top-19-route in ``func`` at SS, setup misses by 89.0 ps and
-                  hold by 9.5 ps, and ``shift`` was not recorded (top-19-route).
+                  hold by 9.5 ps, and at FF hold by 37.3 ps; in ``shift`` a path from ``scan_en``
+                  to ``scan_out[39]`` across clocks is timed although ``scan_en`` is held at 1, not
+                  yet explained (top-19-route).
 ``electrical``    353 data pins of top-15-route exceed the 320 ps slew limit at SS (worst 460.2 ps)
                   and one output its capacitance limit (signoff-top-03), and the 161 slew buffers
                   of top-16-eco are not routed.

@@ -1,5 +1,5 @@
-power-01: power of the three workloads on the routed top of top-18-route
-===========================================================================
+power-01: power of the three workloads on top-18-route and top-19-route
+========================================================================
 
 ``make power-ratios`` ran at 1b25226 on the routed netlist and extraction of top-18-route (not
 repaired, not final) with the signed-off tile of tile-13-rebuild in every tile, at TT (0.7 V, 25 C).
@@ -20,18 +20,28 @@ The run took about 15 minutes at four jobs.
   PASS two_tiles (TILE_ENABLE 0x03): 35.1% of full load, limit 40%
 
 =============================  ==================  ==================
-figure (TT, standard cells)    signoff-top-02      power-01
-=============================  ==================  ==================
-netlists                       top-11-route,       top-18-route,
-                               tile-10             tile-13-rebuild
-full load, unit                374.91 mW           334.86 mW
-idle, share of full load       3.3%                8.2%
-two tiles busy, share          31.5%               35.1%
-=============================  ==================  ==================
+figure (TT, standard cells)    signoff-top-02      power-01            power-01
+=============================  ==================  ==================  ==================
+netlists                       top-11-route,       top-18-route,       top-19-route,
+                               tile-10             tile-13-rebuild     tile-13-rebuild
+full load, unit                374.91 mW           334.86 mW           336.20 mW
+idle, share of full load       3.3%                8.2%                8.1%
+two tiles busy, share          31.5%               35.1%               35.0%
+=============================  ==================  ==================  ==================
 
 The idle share rose because the full load fell by 40 mW while the idle power rose by 15 mW, 23.51 mW
 of it in the eight tiles (2.94 mW each).
 Which nets carry the tiles' idle power has not been read from the reports.
 
-Not run: the same measurement on a final netlist, since no top has been repaired and finished since
-top-15-route.
+The same target then ran on the finished top of top-19-route (after its route repair, 91c4217) with
+the same tile::
+
+  workload            top mW  tiles mW   unit mW  leakage mW  busiest tile mW  SRAMs mW
+  full load            42.02    294.18    336.20       1.025            36.79     34.30
+  idle                  3.87     23.51     27.38       1.399             2.94      1.55
+  two tiles busy       26.45     91.16    117.61       1.290            36.77     33.92
+  PASS idle: 8.1% of full load, limit 15%
+  PASS two_tiles (TILE_ENABLE 0x03): 35.0% of full load, limit 40%
+
+The tiles' figures are the same in both runs, since both replay the same tile netlist from the same
+workloads.

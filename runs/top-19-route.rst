@@ -119,6 +119,13 @@ tiles::
     latest  678.6 u_wgt_buffer.g_macro[2].read_data_q[69]
     earliest 508.9 u_broadcast.root_row_q[2]
   func SS setup -89.0 ps (TNS -6.47 ns), hold -9.5 ps
+  clk: 88289 flops, min 360.8 ps, mean 407.2 ps, max 492.5 ps, spread 131.7 ps   (FF)
+  func FF setup +49.5 ps, hold -37.3 ps (TNS -6.99 ns)
+  shift SS setup -7961.8 ps (scan_en to scan_out[39], across clocks), hold -10.2 ps
+
+The shift figure is a path from ``scan_en`` through the scan output gate to ``scan_out[39]`` on
+``reg_clk``, although the shift constraints hold ``scan_en`` at 1 by case analysis; why the flat
+session times it has not been read yet.
 
 The tiles' gates came within 47 ps of each other (538.4 to 585.5 ps, 53 ps before), and the tiles
 stay inside 600 ps.
@@ -158,6 +165,6 @@ router violations after the route repair       not run             1
 global route                                   68 min              46 min
 =============================================  ==================  ==================
 
-Not run on this layout: sign-off, and flat timing in shift mode at the time of writing.
+Not run on this layout: sign-off (lvs, drc, IR and the rest).
 
 The picture (runs/dabke_tcu_routed.png) is the finished top, drawn from its GDS up to M6.

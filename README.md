@@ -60,8 +60,8 @@ from its clock tree are estimates.
 | clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 169.8 ps at SS flat on the finished top (miss); 174.6 ps before the route repair; 123.3 ps at SS and 104.4 ps at FF on the global routes (estimates) | tile-13-rebuild; make flat-clock on top-19-route, 91c4217 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 8.1% (finished) | make slvt-share on tile-13-rebuild and top-19-route |
 | static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.48% (VDD), 0.45% (VSS); top 1.67% (VDD), 1.75% (VSS) at the workload's power, estimates on the SRAMs' typical views | signoff-tile-07; signoff-top-03 |
-| idle standard-cell power | at most 15% of full load | 8.2% (27.60 of 334.86 mW at TT) on the routed netlist of top-18-route (not repaired) with tile-13-rebuild | make power-ratios, power-01, 1b25226 |
-| two of eight tiles busy | at most 40% of full load | 35.1% (117.68 mW) on the same netlists | make power-ratios, power-01, 1b25226 |
+| idle standard-cell power | at most 15% of full load | 8.1% (27.38 of 336.20 mW at TT) on the finished netlist of top-19-route with tile-13-rebuild | make power-ratios, power-01, 91c4217 |
+| two of eight tiles busy | at most 40% of full load | 35.0% (117.61 mW) on the same netlists | make power-ratios, power-01, 91c4217 |
 | tile power, workload | none | 30.8 mW at TT | signoff-tile-07 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and top-19-route |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
