@@ -103,8 +103,10 @@ read_sdc $::env(FLAT_SDC)
 
 # OpenSTA stops an ICG's clock when its SE is held at 1, which leaves every gated flop untimed in shift.
 # The constant is moved from scan_en to the scan flops' SE pins, so that the gates' SE pins stay free and
-# pass the clock, and paths to those pins are false because the mode holds them. The port budgets keep
-# the reference register that the SDC chose before the move.
+# pass the clock, and paths to those pins are false because the mode holds them. Paths from the port
+# itself are false for the same reason: freed, it started a 1000 ps crossing bound through the scan
+# output gates to scan_out[39] (top-19-route). The port budgets keep the reference register that the
+# SDC chose before the move.
 set scan_enable [sta::get_port_pin [get_ports $::env(FLAT_SCAN_ENABLE)]]
 set moved 0
 if {[sta::pin_case_logic_value $scan_enable] eq "1"} {
@@ -122,6 +124,7 @@ if {[sta::pin_case_logic_value $scan_enable] eq "1"} {
   if {[llength $gate_enables]} {
     set_false_path -to $gate_enables
   }
+  set_false_path -from [get_ports $::env(FLAT_SCAN_ENABLE)]
 }
 
 # every flop must see its clock, or its paths go untimed

@@ -98,6 +98,10 @@ export ECO_CLOCK_BUFFER        = BUFx12_ASAP7_75t_SL
 # one pad buffer ahead of a gate, SS, from the tree's own measurement (clock_spine align_gates)
 export ECO_CLOCK_PAD_DELAY     = 16
 export ECO_ROUTE_END_ITERATION = 7
+# the database that a pass starts from, the router's report on it, and the names of its clock cells
+export ECO_INPUT              ?= 5_2_route_raw
+export ECO_DRC_REPORT         ?= 5_route_drc_raw.rpt
+export ECO_PREFIX             ?= eco
 
 # timing repair
 export HOLD_SLACK_MARGIN      = 8

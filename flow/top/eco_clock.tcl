@@ -17,7 +17,7 @@ proc add_pads {clock count} {
   global added pad_master block
   set location [[$clock getInst] getLocation]
   for {set index 0} {$index < $count} {incr index} {
-    set pad_name eco_clock_pad_$added
+    set pad_name $::env(ECO_PREFIX)_clock_pad_$added
     set pad [odb::dbInst_create $block $pad_master $pad_name]
     set output [odb::dbNet_create $block ${pad_name}_net]
     $output setSigType CLOCK
@@ -75,7 +75,7 @@ dict for {name mean} $means {
       break
     }
     set pad [$driver getInst]
-    if {![string match *clk_pad_* [$pad getName]]} {
+    if {![regexp {clk_pad_|clock_pad_} [$pad getName]]} {
       break
     }
     set upper [[$pad findITerm A] getNet]

@@ -1,14 +1,14 @@
 # Nets whose pins change and nets that the router left with violations lose their wires, and
 # eco_route.tcl routes them again.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_raw.odb 5_1_grt.sdc
+load_design $::env(ECO_INPUT).odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 # parasitics of the routed wires, from eco_extract.tcl
-read_spef $::env(RESULTS_DIR)/5_2_route_raw.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
@@ -16,7 +16,7 @@ puts "eco_repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance
 
 # router violations
 set violations {}
-set report [open $::env(REPORTS_DIR)/5_route_drc_raw.rpt]
+set report [open $::env(REPORTS_DIR)/$::env(ECO_DRC_REPORT)]
 while {[gets $report line] >= 0} {
   if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
     set names {}
@@ -66,9 +66,6 @@ foreach net [$block getNets] {
   }
 }
 
-# gate branches toward the tiles' registers
-source $::env(PROJECT_DIR)/flow/top/eco_clock.tcl
-
 # slow clock pins
 # Clock pins over the limit sit far from their driver (gates 50 to 130 um from a spine tap, leaf
 # flops 25 um from theirs), so each group of them within 25 um gets a buffer at its centre.
@@ -107,8 +104,8 @@ foreach group $groups {
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   set input [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  set buffer [odb::dbInst_create $block $clock_buffer eco_clock_$index]
-  set output [odb::dbNet_create $block eco_clock_net_$index]
+  set buffer [odb::dbInst_create $block $clock_buffer $::env(ECO_PREFIX)_clock_$index]
+  set output [odb::dbNet_create $block $::env(ECO_PREFIX)_clock_net_$index]
   $output setSigType CLOCK
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -119,14 +116,21 @@ foreach group $groups {
   [$buffer findITerm Y] connect $output
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
-  puts "eco_repair: eco_clock_$index at ($x, $y) um drives $count clock pins of [$input getName]"
+  puts "eco_repair: $::env(ECO_PREFIX)_clock_$index at ($x, $y) um drives $count clock pins of [$input getName]"
   incr index
 }
 
 # The global router skips nets that have wires, so the nets that the repair changes are estimated
 # from placement, and every other net keeps its extracted parasitics.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_route_raw.spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
+
+# gate branches toward the tiles' registers
+# This follows the slow-pin buffers, so that it sees their delay. In top-19-route it came first, and
+# the weight buffer's macro-2 read branch, which then took one, ended 100 ps after the tiles.
+source $::env(PROJECT_DIR)/flow/top/eco_clock.tcl
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 
 # slew, capacitance, setup and hold
 repair_design_helper

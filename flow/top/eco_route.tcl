@@ -13,7 +13,7 @@ set arguments [list detailed_route \
   -verbose 1]
 set attempts 6
 for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-  set log $::env(LOG_DIR)/5_2_route_eco_attempt$attempt.log
+  set log $::env(LOG_DIR)/5_2_route_$::env(ECO_PREFIX)_attempt$attempt.log
   if {![catch {tee -file $log $arguments} message]} {
     break
   }

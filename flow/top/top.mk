@@ -11,6 +11,7 @@ TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
 	WORK_HOME=$(TOP_WORK) \
+	TOP_BUILD=$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(TOP_DONT_USE)' \
 	$(TOP_ORFS_ARGS)
@@ -75,8 +76,27 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_eco.odb flow/top/eco_route.
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
+# A second pass starts from the first pass's route and its own extraction. The first pass's
+# view kept the old parasitics on the clock nets that it changed, and its alignment missed by up to
+# 100 ps once routed (top-19-route).
+ECO_PASS2 = ECO_INPUT=5_2_route_pass1 ECO_DRC_REPORT=5_route_drc_pass1.rpt ECO_PREFIX=eco2
+
+$(TOP_RESULTS)/5_2_route_pass1.odb: | $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_2_route.odb $@
+	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_pass1.rpt
+
+$(TOP_RESULTS)/5_2_route_pass1.spef: $(TOP_RESULTS)/5_2_route_pass1.odb flow/top/eco_extract.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_extract $(ECO_PASS2)
+
+$(TOP_RESULTS)/5_route_pass2.odb: $(TOP_RESULTS)/5_2_route_pass1.spef flow/top/eco_repair.tcl flow/top/eco_clock.tcl flow/top/eco_route.tcl
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_eco2_repair $(ECO_PASS2)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_2_route_eco2 $(ECO_PASS2)
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $@
+
 top-route-eco: top-route
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route.odb
+	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_route_pass2.odb
 
 top-final: top-route-eco
 	$(TOP_ORFS) finish
