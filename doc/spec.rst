@@ -291,6 +291,30 @@ The sequencer holds a drain credit, so the last slot of group g+1 starts only af
 captured all eight beats of group g from every enabled tile.
 Capturing the last four of them waits for four rows of group g to leave ``m_res_axis``.
 
+Result beats leave the collector through two result slots, which are written and read in turn.
+A beat is taken into the slot that the write pointer selects when that slot's full flag is clear.
+The read pointer selects the slot that drives ``m_res_axis_tdata`` and ``m_res_axis_tlast``, and
+``m_res_axis_tvalid`` is that slot's full flag.
+A transfer on ``m_res_axis`` clears the flag and moves the read pointer to the other slot.
+Because the full flags are registered, a slot emptied by a transfer is written again one cycle later
+at the earliest.
+The two slots still pass one beat in every cycle in which ``m_res_axis_tready`` is high.
+
+========================  ====  =====  ================================================================
+register                  bits  reset  written
+========================  ====  =====  ================================================================
+write pointer             1     0      toggles on every beat taken
+read pointer              1     0      toggles on every transfer
+full flag of each slot    1     0      set by a beat taken into the slot, cleared by a transfer from it
+data of each slot         256   none   by a beat taken into the slot
+last bit of each slot     1     0      by a beat taken into the slot
+========================  ====  =====  ================================================================
+
+Each slot's data and last bit sit behind a clock gate of their own, which opens only for a beat taken
+into that slot.
+``m_res_axis_tready`` reaches only the read pointer, the two full flags and the register of the
+group-sent event.
+
 Top units
 ---------
 
@@ -375,10 +399,8 @@ already implies it, so its registers see exactly the edges that the two gates in
 path's gated clock (``weight_clk``) for their other registers and the six weight macros.
 The lanes gate each pipeline stage by its valid bit, and synthesis gates every other register that
 has a load enable.
-The collector's output registers are the exception, because ``m_res_axis_tready`` arrives too late
-for a gate's enable.
-Their gate opens whenever a result beat is waiting, and ``m_res_axis_tready`` selects between the new
-beat and the held one on their data inputs.
+The collector's result slots are gated by the beats written into them, because ``m_res_axis_tready``
+arrives too late for a gate's enable.
 Every gate's enable is ORed with its domain's reset, so gated registers receive their synchronous
 reset.
 Two gates clock registers without a reset, and their enables leave the reset out: the request fields
@@ -867,7 +889,7 @@ clock gating in the top, runs/top-07-trunk.rst).
 The tile's logic has not changed since 40227a3.
 A later change to ``rtl/`` must name, in its commit message, the report, review finding or failing
 test that calls for it.
-Three changes have been made since.
+Four changes have been made since.
 29e879a takes ``m_res_axis_tready`` off the collector's gate enables, as top-09-cts calls for; every
 top from top-10-cts on is built from it.
 The second makes the tile's three shadow-buffer assertions wait for a reset that the tile has seen,
@@ -880,3 +902,11 @@ That run missed setup by 25.5 ps from ``u_bist.expect_invert`` to ``u_wgt_buffer
 the compare nets had slews up to 460 ps.
 BIST issues them a cycle earlier, so its length and ``BIST_FAIL`` are unchanged.
 It adds 24 flops and removes two, and it was first laid out in top-18-route.
+The fourth replaces the collector's output register and its skid entry with the two result slots,
+as top-19-route calls for.
+That run's finished top missed setup by 89.0 ps from ``m_res_axis_tready``, which fanned out to about
+260 loads across the collector into the select in front of the 257 output registers.
+The ready now reaches four registers.
+The change adds two flops and keeps two clock gates in the output stage, and the collector's ports
+behave as before, cycle for cycle.
+It has not yet been laid out.

@@ -188,13 +188,11 @@ module tcu_collector (
   logic         beat_valid;
   logic         beat_last;
   logic [255:0] beat_data;
-  logic         skid_valid_q;
   logic         take;
 
   // with no tile enabled a group's zero beats wait until its last slot has started
   assign beat_valid = (tile_enable == 8'd0) ? (released_q != 9'd0) : (&(not_empty | ~tile_enable));
   assign beat_last  = (row_q == 3'd7) & (beat_q == 2'd3);
-  assign take       = beat_valid & !skid_valid_q;
   assign row_taken  = take & (beat_q == 2'd3);
 
   always_comb begin
@@ -222,72 +220,81 @@ module tcu_collector (
     end
   end
 
-  // output register with a skid entry, so that result_ready drives no capture logic
-  logic         out_valid_q;
-  logic [255:0] out_data_q;
-  logic         out_last_q;
-  logic [255:0] skid_data_q;
-  logic         skid_last_q;
-  logic         out_load;
-  logic [256:0] out_next;
-  logic         out_clk;
-  logic         skid_clk;
+  // two result slots used in turn
+  // result_ready arrives too late to fan out to the slots' data inputs, so only the read pointer, the
+  // full flags and sent_q see it.
+  logic              write_pointer_q;
+  logic              read_pointer_q;
+  logic [1:0]        slot_full;
+  logic [1:0][255:0] slot_data;
+  logic [1:0]        slot_last;
+  logic              accepted;
 
-  assign out_load = !out_valid_q | result_ready;
+  assign take     = beat_valid & !slot_full[write_pointer_q];
+  assign accepted = result_valid & result_ready;
 
   always_ff @(posedge collector_clk) begin
     if (!rst_n) begin
-      out_valid_q  <= 1'b0;
-      skid_valid_q <= 1'b0;
-    end else if (out_load) begin
-      out_valid_q  <= skid_valid_q | take;
-      skid_valid_q <= 1'b0;
-    end else if (take) begin
-      skid_valid_q <= 1'b1;
-    end
-  end
-
-  // result_ready comes too late for a gate enable, so the output gate opens for any waiting beat and
-  // out_load only selects between the new beat and the held one. The select is written as and-or to
-  // keep synthesis from turning it back into a gate enable.
-  tcu_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      ((beat_valid | skid_valid_q | !rst_n) & gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  assign out_next = skid_valid_q ? {skid_last_q, skid_data_q} : {beat_last, beat_data};
-
-  always_ff @(posedge out_clk) begin
-    if (!rst_n) begin
-      out_last_q <= 1'b0;
+      write_pointer_q <= 1'b0;
+      read_pointer_q  <= 1'b0;
     end else begin
-      out_last_q <= (out_load & out_next[256]) | (!out_load & out_last_q);
+      if (take) begin
+        write_pointer_q <= !write_pointer_q;
+      end
+      if (accepted) begin
+        read_pointer_q <= !read_pointer_q;
+      end
     end
   end
 
-  always_ff @(posedge out_clk) begin
-    out_data_q <= ({256{out_load}} & out_next[255:0]) | ({256{!out_load}} & out_data_q);
+  for (genvar s = 0; s < 2; s++) begin : g_slot
+    logic         load;
+    logic         unload;
+    logic         full_q;
+    logic [255:0] data_q;
+    logic         last_q;
+    logic         slot_clk;
+
+    assign load   = take & (write_pointer_q == 1'(s));
+    assign unload = accepted & (read_pointer_q == 1'(s));
+
+    always_ff @(posedge collector_clk) begin
+      if (!rst_n) begin
+        full_q <= 1'b0;
+      end else if (load) begin
+        full_q <= 1'b1;
+      end else if (unload) begin
+        full_q <= 1'b0;
+      end
+    end
+
+    tcu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((load | !rst_n) & gate_enable),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      if (!rst_n) begin
+        last_q <= 1'b0;
+      end else begin
+        last_q <= beat_last;
+      end
+    end
+
+    always_ff @(posedge slot_clk) begin
+      data_q <= beat_data;
+    end
+
+    assign slot_full[s] = full_q;
+    assign slot_data[s] = data_q;
+    assign slot_last[s] = last_q;
   end
 
-  // The skid entry also loads on a take that goes straight to the output register. skid_valid_q is
-  // cleared on that edge, and the entry is read only while skid_valid_q is set.
-  tcu_clock_gate u_skid_gate (
-    .clk         (clk),
-    .enable      ((take | !rst_n) & gate_enable),
-    .test_enable (scan_en),
-    .gated_clk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk) begin
-    skid_data_q <= beat_data;
-    skid_last_q <= beat_last;
-  end
-
-  assign result_data  = out_data_q;
-  assign result_last  = out_last_q;
-  assign result_valid = out_valid_q;
+  assign result_valid = slot_full[read_pointer_q];
+  assign result_data  = read_pointer_q ? slot_data[1] : slot_data[0];
+  assign result_last  = read_pointer_q ? slot_last[1] : slot_last[0];
 
   // events for the sequencer and the error register
   always_ff @(posedge collector_clk) begin
@@ -295,7 +302,7 @@ module tcu_collector (
       sent_q          <= 1'b0;
       overwrite_any_q <= 1'b0;
     end else begin
-      sent_q          <= out_valid_q & result_ready & out_last_q;
+      sent_q          <= accepted & result_last;
       overwrite_any_q <= |overwrite;
     end
   end
