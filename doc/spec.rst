@@ -907,6 +907,6 @@ as top-19-route calls for.
 That run's finished top missed setup by 89.0 ps from ``m_res_axis_tready``, which fanned out to about
 260 loads across the collector into the select in front of the 257 output registers.
 The ready now reaches four registers.
-The change adds two flops and keeps two clock gates in the output stage, and the collector's ports
-behave as before, cycle for cycle.
-It has not yet been laid out.
+The change adds two flops and keeps two clock gates in the output stage.
+The top bench passes unchanged, with the same 8,982 cycles for the workload.
+It is first laid out in top-20.
