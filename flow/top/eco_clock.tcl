@@ -94,6 +94,16 @@ dict for {name mean} $means {
     set late [expr {-$steps * $pad_delay}]
     set pin_arrival [get_property [get_pins $name/[[$clock getMTerm] getName]] arrival_max_rise]
     set driver [[clock_tiles::driver [$clock getNet]] getInst]
+
+    # A slow-pin or a max-length buffer between the gate and its tap moves up with the gate. In the
+    # first pass of top-19-route such buffers kept three late branches from moving at all.
+    set moved $clock
+    while {![regexp {^clk_spine_(tap|node)_} [$driver getName]]
+           && [string match BUF* [[$driver getMaster] getName]]} {
+      set moved [$driver findITerm A]
+      set pin_arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
+      set driver [[clock_tiles::driver [$moved getNet]] getInst]
+    }
     set best ""
     set best_gain 0.0
     for {set level 1} {$level <= 2} {incr level} {
@@ -108,10 +118,10 @@ dict for {name mean} $means {
       set driver [[clock_tiles::driver $best] getInst]
     }
     if {$best ne ""} {
-      $clock disconnect
-      $clock connect $best
+      $moved disconnect
+      $moved connect $best
       set extra [expr {max(0, int(round(($best_gain - $late) / $pad_delay)))}]
-      add_pads $clock $extra
+      add_pads $moved $extra
       incr hoisted
       puts [format "eco_clock: %s at %.1f ps up to %s, %.1f ps gained for %.1f ps late, %d pads" \
         $name $mean [$best getName] $best_gain $late $extra]
