@@ -67,6 +67,17 @@ foreach clock [dict keys $domains] {
   }
 }
 
+# a port buffer in the core, at its port
+proc place_at_port {buffer term} {
+  set block [ord::get_db_block]
+  lassign [$term getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach {clock first count} $::env(SCAN_DOMAINS) {
   set flops [lsort -real -index 1 [dict get $domains $clock]]
@@ -114,9 +125,26 @@ foreach {clock first count} $::env(SCAN_DOMAINS) {
     set bit [expr {$first + $chain}]
     set input_term [$block findBTerm "${::env(SCAN_IN_PORT)}\[$bit\]"]
     set net [$input_term getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in_port_net_$bit"]
+      $input_term connect $net
+    }
     set loads [$net getITerms]
     if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set net [[[lindex $loads 0] getInst] findITerm Y] getNet]
+    } else {
+      # An unread port gets no buffer from the flow (scan_in[39] drove a flop in top-19-route), so the
+      # chain's start gets one here.
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] \
+        "scan_in_buffer_$bit"]
+      [$buffer findITerm A] connect $net
+      set net [odb::dbNet_create $block "scan_in_net_$bit"]
+      [$buffer findITerm Y] connect $net
+      foreach load $loads {
+        $load disconnect
+        $load connect $net
+      }
+      place_at_port $buffer $input_term
     }
 
     # flop to flop, QN to SI
@@ -158,14 +186,7 @@ foreach {clock first count} $::env(SCAN_DOMAINS) {
       $output_term connect $port_net
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $port_net
-      lassign [$output_term getFirstPinLocation] found x y
-      set core [$block getCoreArea]
-      set width [[$buffer getMaster] getWidth]
-      set height [[$buffer getMaster] getHeight]
-      set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
-      set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
+      place_at_port $buffer $output_term
     }
 
     # tie cells left without a load

@@ -102,6 +102,8 @@ export ECO_ROUTE_END_ITERATION = 7
 export ECO_INPUT              ?= 5_2_route_raw
 export ECO_DRC_REPORT         ?= 5_route_drc_raw.rpt
 export ECO_PREFIX             ?= eco
+# a diagnosis setting: write the repaired database even when the guides overflow
+export ECO_ALLOW_CONGESTION   ?= 0
 
 # timing repair
 export HOLD_SLACK_MARGIN      = 8

@@ -66,6 +66,42 @@ foreach net [$block getNets] {
   }
 }
 
+# input ports that reach logic without a buffer
+# The scan stitch left scan_in[39] on a flop's SI pin in top-19-route, which sign-off's port check
+# fails. Clock ports keep their trees.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || $net eq "NULL" || [$net isSpecial]} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {![llength $loads] || [llength [lsearch -all -inline -not -regexp [lmap load $loads {
+        [[$load getInst] getMaster] getName}] {^BUF}]] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_master $::env(ECO_PREFIX)_port_buffer_[$bterm getId]]
+  set output [odb::dbNet_create $block $::env(ECO_PREFIX)_port_net_[$bterm getId]]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$bterm getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_master getWidth])}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+  $buffer setPlacementStatus PLACED
+  puts "eco_repair: [$buffer getName] for port [$bterm getName]"
+}
+
 # slow clock pins
 # Clock pins over the limit sit far from their driver (gates 50 to 130 um from a spine tap, leaf
 # flops 25 um from theirs), so each group of them within 25 um gets a buffer at its centre.
@@ -256,6 +292,10 @@ foreach name $reroute {
 puts "eco_repair: [llength $changed] cells new, resized or moved, [llength $reroute] nets to route again"
 
 # guides for the nets without wires
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+set guide_arguments [list -congestion_report_file $::env(REPORTS_DIR)/5_route_$::env(ECO_PREFIX)_congestion.rpt]
+if {$::env(ECO_ALLOW_CONGESTION)} {
+  lappend guide_arguments -allow_congestion
+}
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) {*}$guide_arguments
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
