@@ -54,3 +54,5 @@ top-18-route,dabke_tcu,route,361e2b2,,,,0,47,,,new tile (tile-13-rebuild) and BI
 bist-gate-01,dabke_tcu,function,92e6595,,,,,,,,BIST from the register port on the routed netlist of top-18-route (not final): PASS with BIST_FAIL 0 and BIST_DONE read 5145 cycles after the start was acknowledged (5125 specified); a stuck read bit in macro 7 gave BIST_FAIL 0x080 alone and each of the 12 macros failed alone in turn; tiles an idle stand-in; no delays; 57 s at 4 threads
 top-19-route,dabke_tcu,route,91c4217,-0.0890,-6.4726,-0.0095,0,1,224906,,tile views with an 80 ps input slew limit; gates cloned above 100 um; late gates hoisted before padding; GRT 0 overflow in 46 min with repair; detailed route 2 h 7 min at 8 threads: 65 violations none at the supply (50 at 180-182 x 188 um; 15 beside bank 1's scale macro); flat SS routed before repair: unit 484.4 to 659.1 ps spread 174.6 (tiles 530.6 to 583.4; broadcast root clone 659); func setup -101.1 hold -13.4; route repair aligned the clock (19 pads removed 117 added 3 hoisted) and reached +3.2/+8.0 in its view; its route of 3875 nets left 1 violation (M4 between the stacked scale macros); finished: flat SS unit 508.9 to 678.6 spread 169.8 (tiles 538.4 to 585.5); flat func SS setup -89.0 hold -9.5; scan shift 88353 of 88353; bist-gate pass on 6_final.v
 power-01,both,power,91c4217,,,,,,,,make power-ratios at TT with tile-13-rebuild: top-18-route (not repaired) full 334.86 mW idle 8.2% two tiles 35.1%; top-19-route finished full 336.20 mW unit standard cells idle 27.38 mW (8.1%) two tiles 117.61 mW (35.0%); SRAMs 34.30 mW full (estimate)
+signoff-top-04,dabke_tcu,signoff,50bd39e,-0.0859,-6.165,-0.0373,,1,224906,53389,finished top-19-route against signoff-tile-07: SIGNOFF FAIL; drc 0 markers and lvs 0 shorts 0 opens and clocks (pin slew 42.4 ps; port skew 49.1 ps) pass and only their stale pending rows failed; gatesim power and ir stopped on the bench's clock gate lookup by RTL name (fixed fe33cde; gatesim 20 of 20 in gs-top19); open: setup -85.9 on m_res_axis_tready; hold -37.3 at FF (450); 205 slew pins (570 ps); scan_in[39] without port buffer; 1 M4 spacing
+handoff-02,both,handoff,50bd39e,,,,,,,,make -j 2 handoff from tile-13-rebuild and the finished top-19-route: 16 of 16 read-backs pass in about 10 min; tile 511 pins 888 arc sets 57985 cells; top 948 pins 1572 arc sets 53409 cells 8 tiles equal to the tile GDS

@@ -1,19 +1,18 @@
 name,figure,value
 dabke_tcu,bench_cycles,8982
 dabke_tcu,bench_macs_per_cycle,933.94
-dabke_tcu,cell_area_um2,8369.69
-dabke_tcu,core_area_um2,241499
-dabke_tcu,die_area_um2,241499
-dabke_tcu,excepted_endpoints,344
+dabke_tcu,cell_area_um2,8940.08
+dabke_tcu,core_area_um2,224906
+dabke_tcu,die_area_um2,224906
+dabke_tcu,excepted_endpoints,348
 dabke_tcu,exceptions,14
-dabke_tcu,hold_slack_ns,-0.01869
+dabke_tcu,hold_slack_ns,-0.037344
 dabke_tcu,max_delays_ns,1
 dabke_tcu,period_ns,1
-dabke_tcu,power_mw,392.456
-dabke_tcu,setup_slack_ns,-0.025487
-dabke_tcu,synth_cells,31203
-dabke_tcu,timed_endpoints,63404
-dabke_tcu,wire_length_um,1.33649e+06
+dabke_tcu,setup_slack_ns,-0.085944
+dabke_tcu,synth_cells,31161
+dabke_tcu,timed_endpoints,63518
+dabke_tcu,wire_length_um,1.34272e+06
 tcu_tile,bench_cycles,8982
 tcu_tile,bench_macs_per_cycle,933.94
 tcu_tile,cell_area_um2,8692.71
