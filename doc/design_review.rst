@@ -71,9 +71,11 @@ where that stands.
        arrival, a tile tree built by the project's own script (``flow/tile/clock_tree.tcl``), and the
        top's gate branches aligned again to the tiles on the routed database
        (``flow/top/eco_clock.tcl``).
-     - ``make flat-clock`` on the routed top of top-19-route before its route repair, with the tiles
-       of signoff-tile-07: every flop 484.4 to 659.1 ps at SS, spread 174.6 ps, the tiles' flops 530.6
-       to 583.4 ps. Fails on the top's own branches; the alignment has not been routed yet.
+     - ``make flat-clock`` on the finished top of top-19-route after its route repair, with the tiles
+       of signoff-tile-07: every flop 508.9 to 678.6 ps at SS, spread 169.8 ps, the tiles' flops 538.4
+       to 585.5 ps (484.4 to 659.1 ps before the repair). Fails on the top's own branches. Sign-off's
+       own clock check passes on that top (signoff-top-04: clock-pin slew 42.4 ps at TT, port skew
+       49.1 ps against 50 ps).
    * - B2
      - A 90 um spine left no room for the macros and the horizontal buses.
      - high
@@ -92,14 +94,15 @@ where that stands.
      - medium
      - Macro-grid straps on M5 and M6 over the SRAMs, bumps taken as 16 um pads.
      - ``signoff`` ir: tile 0.48% VDD and 0.45% VSS (signoff-tile-07), top 1.67% VDD and 1.75% VSS
-       (signoff-top-03), estimates on the SRAMs' typical views. Passes.
+       (signoff-top-03), estimates on the SRAMs' typical views. Passes. signoff-top-04 did not judge
+       ir, because its workload stopped on the bench (runs/signoff-top-04.rst).
    * - B5
      - SRAM hold buffers were missing from the top's cell estimate.
      - low
      - SRAM clock pins are placed about 60 ps ahead of their driving registers.
-     - Hold at FF in ``signoff`` timing on the routed top (signoff-top-03): -18.7 ps on 388
-       endpoints, at the bank data registers and the collector's hop registers, none at an SRAM pin.
-       Fails.
+     - Hold at FF in ``signoff`` timing on the finished top of top-19-route (signoff-top-04):
+       -37.3 ps on 450 endpoints, 7.429 ns in all, the worst at the collector's hop registers, none at
+       an SRAM pin (signoff-top-03: -18.7 ps on 388). Fails.
    * - R1
      - A second weight image queued behind the first overwrote it before its run started.
      - high
@@ -111,8 +114,9 @@ where that stands.
      - high
      - Port delays count from the mean clock arrival at the registers (``at_mean_arrival``), the reference
        that the neighbors are balanced to.
-     - ``signoff`` timing on the routed top (signoff-top-03): port skew passes, hold at SS misses by
-       11.4 ps on ``s_wgt_axis_tdata`` into the weight loader. Fails.
+     - ``signoff`` timing on the finished top of top-19-route (signoff-top-04): port skew passes
+       (49.1 ps against 50 ps), hold at SS misses by 7.1 ps on ``s_wgt_axis_tdata`` into the weight
+       loader (8 endpoints). Fails.
    * - R3
      - An asynchronously asserted reset pulled ready low inside the fabric's setup window and raised gate
        enables between edges.

@@ -17,29 +17,33 @@ The design is not signed off.
 The tile is signed off at its measured outline, 153.90 x 102.60 um (15,790 um2), with the project's
 own clock tree (SIGNOFF PASS, signoff-tile-07): every gate is cloned to groups of at most 16
 registers and fanned out from the clock pin in two BUFx24 levels, and its registers see the clock
-146.8 to 196.4 ps after the pin at SS, routed and extracted (265.2 ps at the latest with the tree
-builder's tree, tile-12-rebuild).
-The top was built again around that tile with the new rail stacks (top-19-route, 224,906 um2) and
-routed in detail within M7 with 65 router violations left, none of them at the supply (47, 45 at the
-rail stacks, in top-18-route).
-Flat over the unit with the routed top's extraction, before the route repair, every flop sees the
-clock 484.4 to 659.1 ps after the port at SS, spread 174.6 ps; the tiles' flops arrive at 530.6 to
-583.4 ps, inside the 600 ps limit, and the misses are the top's own branches (the broadcast's root
-registers the latest, the reset synchronizers the earliest).
-The route repair now aligns the top's gate branches and the tiles' gates to the tiles' registers on
-the routed database (flow/top/eco_clock.tcl) before its timing repair, and its route left one
-violation (an M4 spacing between the two stacked scale macros, which the floorplan now separates).
-After it the tiles' flops came within 538.4 to 585.5 ps, but the top's branches moved further than
-its view predicted (508.9 to 678.6 ps, spread 169.8 ps), and flat setup misses by 89.0 ps on the
-result stream's ready; sign-off has not run on this top.
-Scan shift (88,353 of 88,353 flops), the four-state reset checks, the SRAM enables and BIST from the
-register port pass on its final netlist.
-The last sign-off of the top (signoff-top-03, on top-15-route) failed drc and left slack, clocks,
-electrical, routing and lvs open; the items are listed in signoff/pending.
-The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and three changes have been made since for
+146.8 to 196.4 ps after the pin at SS, routed and extracted.
+The top of top-19-route (224,906 um2) was routed in detail within M7 and repaired on its routed
+database, which left one router violation (an M4 spacing between the two stacked scale macros).
+Its sign-off (signoff-top-04) passes drc, lvs and the clock check (clock-pin slew 42.4 ps at TT,
+port skew 49.1 ps against 50 ps) and 17 other checks, and fails on setup (-85.9 ps on the result
+stream's ready into the collector's output registers), hold (-37.3 ps at FF on 450 endpoints), data
+slew (205 pins at SS, worst 570 ps), a scan input without a port buffer, the one router violation,
+and IR on VDD (2.60% against the top's 1.9% share, at two row ends beside macros).
+Its gatesim, power and IR first stopped on a bench lookup of clock gates by RTL name, since fixed.
+Flat over the unit, every flop sees the clock 508.9 to 678.6 ps after the port at SS (spread 169.8
+ps); the tiles' flops arrive at 538.4 to 585.5 ps, inside the 600 ps limit, and the misses are the
+top's own branches, which the route repair's clock alignment moved further than its view predicted.
+A second repair pass on that route's own extraction has not yet reached a routed database
+(runs/top-19-eco2.rst).
+
+The next top, top-20, carries three fixes: the collector's two result slots, so that the ready
+reaches four registers (7c29915), four rows between the stacked scale macros (8fa2f99), and the
+two-pass route repair.
+At global route it reads 512.8 to 660.7 ps at SS flat (spread 148.0 ps, estimates); its latest
+branch is bank 1's read gate, 88 ps of wire from its spine tap.
+Its detailed route had not ended when this was written.
+
+The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and four changes have been made since for
 reports: 29e879a (the result stream's ready off two gate enables), the tile's assertions waiting for
-a reset seen (no logic change), and ec8edb2 (the BIST compare enable and expected pattern registered
-beside each macro group, for the setup and slew misses of signoff-top-03, laid out in top-18-route).
+a reset seen (no logic change), ec8edb2 (the BIST compare enable and expected pattern registered
+beside each macro group, laid out in top-18-route), and 7c29915 (the result slots, for
+signoff-top-04's setup miss, laid out in top-20).
 
 ## Targets
 
@@ -52,14 +56,14 @@ from its clock tree are estimates.
 | sustained throughput, K = 1,024 GEMM | at least 921.6 MACs per cycle | 933.94 (8,982 cycles) | bench workload, 238a0ac and signoff-tile-05 |
 | core clock at SS, tile | 1.0 GHz | +33.5 ps setup at SS, +3.1 ps hold, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-07 (tile-13-rebuild), 361e2b2 |
 | core clock at SS, top (tree) | 1.0 GHz | +0.9 ps after repair in the flow's view with the project's spine tree; flat -13.6 ps setup at SS, -1.0 ps hold at FF, -74.3 ps hold in shift (estimates, miss) | top-13-cts, 5005667 |
-| core clock at SS, top (global route) | 1.0 GHz | +0.5 ps setup and +1.9 ps hold after repair in the flow's view; flat +1.5 ps setup and +7.2 ps hold at SS, +0.8 ps hold at FF on the global routes (estimates) | top-19-route at global route, 1b25226 |
-| core clock at SS, top (routed) | 1.0 GHz | flat -89.0 ps setup (m_res_axis_tready into the collector's output registers) and -9.5 ps hold at SS on the finished top; the flow's final view -83.7 ps setup, -37.3 ps hold (miss); signoff-top-03 had -25.5 ps setup at SS, -18.7 ps hold at FF on top-15-route | make flat-timing on top-19-route; signoff-top-03 |
+| core clock at SS, top (global route) | 1.0 GHz | -0.5 ps setup and +8.0 ps hold after repair in the flow's view; flat -12.5 ps setup (s_wgt_axis_tready's output budget) and -8.1 ps hold at SS, +0.8 ps hold at FF on the global routes (estimates, miss) | top-20 at global route, 2301959 |
+| core clock at SS, top (routed) | 1.0 GHz | -85.9 ps setup at SS (m_res_axis_tready into the collector's output registers, 112 endpoints), -37.3 ps hold at FF (450), -7.1 ps hold at SS on the finished top (miss); flat -89.0 ps setup and -9.5 ps hold at SS | signoff-top-04 on top-19-route, 50bd39e; make flat-timing |
 | tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | make tile-floorplan-check on tile-13-rebuild; signoff-tile-07 |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-18 tree |
 | clock insertion delay | at most 600 ps | tile alone 146.8 to 196.4 ps at SS (view of the routed tile); the whole unit 508.9 to 678.6 ps flat at SS on the finished top, the tiles' flops 538.4 to 585.5 ps and the top's own 508.9 to 678.6 ps (miss); 484.4 to 659.1 ps before the route repair | tile-13-rebuild; make flat-clock on top-19-route, 91c4217 |
 | clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 169.8 ps at SS flat on the finished top (miss); 174.6 ps before the route repair; 123.3 ps at SS and 104.4 ps at FF on the global routes (estimates) | tile-13-rebuild; make flat-clock on top-19-route, 91c4217 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 8.1% (finished) | make slvt-share on tile-13-rebuild and top-19-route |
-| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.48% (VDD), 0.45% (VSS); top 1.67% (VDD), 1.75% (VSS) at the workload's power, estimates on the SRAMs' typical views | signoff-tile-07; signoff-top-03 |
+| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.48% (VDD), 0.45% (VSS); top 2.60% (VDD, miss, at two row ends beside macros), 1.63% (VSS) at the workload's power of 366.5 mW, estimates on the SRAMs' typical views | signoff-tile-07; signoff run --only power,ir on top-19-route with fe33cde's bench |
 | idle standard-cell power | at most 15% of full load | 8.1% (27.38 of 336.20 mW at TT) on the finished netlist of top-19-route with tile-13-rebuild | make power-ratios, power-01, 91c4217 |
 | two of eight tiles busy | at most 40% of full load | 35.0% (117.61 mW) on the same netlists | make power-ratios, power-01, 91c4217 |
 | tile power, workload | none | 30.8 mW at TT | signoff-tile-07 |
@@ -70,15 +74,15 @@ from its clock tree are estimates.
 | no control output unknown after reset | every control output | met at both levels: the top's RTL, the routed tile netlist with its scan chains, and the top with that netlist in all eight tiles (`scan_out` held at 0 outside shift) | make four-state on tile-13-rebuild, f4ddc6b |
 | tile cells | 26,000 planned, 52,000 ceiling, 1.5 x after synthesis | 56,696 after synthesis, 58,705 routed without taps and fill | signoff-tile-05 (tile-10) |
 | top's own cells | 15,000 planned, 30,000 ceiling | 30,868 after synthesis, 45,934 after the tree without taps | top-09-cts |
-| mutants, top | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | mutants-03, 43ae10b |
+| mutants, top | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff run --only design,bench,coverage,mutants at fe33cde |
 | mutants, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | mutants-03, 43ae10b |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | top ec8edb2, signoff-tile-05; coverage passes in signoff-tile-06 |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | top fe33cde (861 lines, 329 branches), signoff-tile-05; coverage passes in signoff-tile-06 |
 
 The tile is signed off: SIGNOFF PASS in signoff-tile-07 at its 153.90 x 102.60 um outline (worst
 clock-pin slew 56.8 ps at TT against 60 ps).
-The top's latest sign-off (runs/signoff-top-03.rst) is open on slack, clocks, electrical, routing
-and lvs, fails drc (8 markers where the router left violations) and ir (only on a stale pending row,
-since removed), and passes every other check.
+The top's latest sign-off (runs/signoff-top-04.rst, on top-19-route) passes drc, lvs, clocks and 17
+other checks, is open on slack, electrical and routing, and failed gatesim, power and ir on a bench
+lookup since fixed (then gatesim 20 of 20, power 366.5 mW, IR 2.60% on VDD against 1.9%).
 The open items are listed in signoff/pending.
 
 ## Tools
@@ -123,7 +127,7 @@ that uses it, so that a view that cannot be read fails the target.
 On two threads the target takes about 10 minutes.
 `make handoff-bad` cuts the tile's abstract short and must see its read-back fail (ODB-0292).
 The views are build products and are not committed.
-On tile-12 and top-15-route every read-back passed (runs/handoff-01.rst).
+On tile-13-rebuild and the finished top-19-route every read-back passed (runs/handoff-02.rst).
 The top's views come from a layout that has not passed sign-off, and must be written again once it
 does.
 
