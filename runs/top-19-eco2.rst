@@ -22,7 +22,8 @@ attempt      commit    outcome
 2            e02d7f8   the hoist climbs through slow-pin and max-length buffers: 11 gates hoisted
                        against 1; 736 hold buffers, 5,845 nets to route; the guides ended with
                        15,262 overflow after 30 extra iterations (GRT-0116) and the stage stopped
-3            e02d7f8   attempt 2 again with ECO_ALLOW_CONGESTION = 1, to read the congestion map
+3            57efcda   attempt 2 again with ECO_ALLOW_CONGESTION = 1, to read the congestion map:
+                       the same 736 hold buffers and 15,222 overflow in 5,952 gcells; not routed
 ===========  ========  ==============================================================================
 
 The first attempt's alignment left four branches 32 to 96 ps late, because the hoist only climbed
@@ -52,3 +53,29 @@ The stale parasitics of a changed net account for about 2 ps here, so they do no
 That error is still unexplained.
 One candidate, not yet tested: a hoisted gate joins a spine net, whose wires are then removed and
 routed again in full, so every branch below that spine buffer moves, not only the hoisted one.
+
+Where the guides overflow
+-------------------------
+
+The third attempt's congestion report puts 12,585 of the 15,222 overflow (83%) in the 25 um squares
+between x = 175 and 200 um and y = 125 and 200 um, the channel above the weight buffer's west SRAMs
+where top-19-route's detailed route had left 50 of its 65 violations:
+
+===================  ========
+square (um)          overflow
+===================  ========
+x 175, y 150         4,898
+x 175, y 175         4,093
+x 175, y 125         3,594
+x 150, y 150         661
+every other          1,976
+===================  ========
+
+The nets named there are the weight buffer's data registers and buffers' nets that repairs created.
+The second alignment hoisted four of the weight path's gates (the write gates of macros 0 and 1, the
+read gate of macro 2, and weight 0's near gate in the broadcast), which moved the skew between the
+weight buffer's read registers and the broadcast's near registers (signoff-top-04's worst TT hold,
+``u_wgt_buffer.g_macro[0].read_data_q[92]`` to ``u_broadcast.g_weight[0].near_data_q[92]``, runs
+through that channel), and hold repair answered with 408 more buffers than in the first attempt.
+A pass that moves those gates must bring both ends of such paths together, or it fills a channel
+that has no room left.
