@@ -464,7 +464,9 @@ proc clock_spine::align_gates {} {
 # A gate whose registers spread far gets a deep tree with a late tail: the weight path's gate clocks
 # registers and SRAMs over 470 um, and its last registers came 150 ps after the others
 # (top-12-cts). Such a gate is cloned, one clone for each group of its loads (k-means), each clone
-# at its group's centre with the same enable and test enable.
+# at its group's centre with the same enable and test enable. Every other gate moves to its loads'
+# centre too, since the tree builder moves it there later: in top-20 bank 1's read gate moved 135 um
+# after the taps were grouped, and came 88 ps late on a 116 um wire from its tap.
 proc clock_spine::clone_spread_gates {limit} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm clk] getNet]
@@ -485,10 +487,7 @@ proc clock_spine::clone_spread_gates {limit} {
     set xs [lsort -real [lmap point $points {lindex $point 0}]]
     set ys [lsort -real [lmap point $points {lindex $point 1}]]
     set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    if {$span <= $limit} {
-      continue
-    }
-    set groups [kmeans $points [expr {int(ceil($span / $limit))}]]
+    set groups [kmeans $points [expr {max(1, int(ceil($span / $limit)))}]]
     set index 0
     foreach group $groups {
       lassign [mean_point [lmap i $group {lindex $points $i}]] x y
