@@ -52,5 +52,54 @@ The route repair's hoist can take back only the levels above the tap.
 The output budgets of ``s_wgt_axis_tready`` and ``m_res_axis_tvalid`` miss by 12.5 and 8.9 ps on
 these estimates, and the result data ports, now behind the slots' 2:1 select, have 5.3 ps.
 
-Not yet done: the detailed route (started at 03:29 at eight threads), the route repair and the
-finish.
+Detailed route
+--------------
+
+The detailed route ended with no violation, the first top to do so, in 1 h 44 min at eight
+threads with a peak of 23.2 GB::
+
+  iteration  0       1      2      3    4    5    6    7
+  top-19     22,463  2,692  1,757  237  144  93   75   65
+  top-20     21,304  2,063  1,194  29   23   23   23   0
+
+The channel above the weight buffer's west SRAMs, which held 50 of top-19's 65 violations, and the
+gap between the scale macros are both clean.
+Flat over the unit on this route's own extraction (OpenRCX, before any repair), with the tiles of
+signoff-tile-07::
+
+  clk: 88291 flops, min 507.1 ps, mean 542.2 ps, max 643.0 ps, spread 135.8 ps     (SS)
+  clk: 88291 flops, min 359.3 ps, mean 395.7 ps, max 478.8 ps, spread 119.5 ps     (FF)
+  func SS   setup -18.6 ps (u_broadcast.g_weight[7].u_far_gate ENA)   hold -12.7 ps
+  func FF   setup +152.3 ps   hold -15.6 ps (s_wgt_axis_tdata[61] into u_wgt_loader)
+  shift SS  setup +188.5 ps   hold -18.0 ps
+
+=============================  =======================  =======================
+routed, before repair (SS)     top-19                   top-20
+=============================  =======================  =======================
+router violations              65                       0
+every flop                     484.4 to 659.1 ps        507.1 to 643.0 ps
+spread                         174.6 ps                 135.8 ps
+setup                          -101.1 ps (the ready)    -18.6 ps
+hold                           -13.4 ps                 -12.7 ps
+=============================  =======================  =======================
+
+The latest flops are still bank 1's read registers (643.0 ps), the earliest the broadcast's
+weight-7 near registers (507.1 ps).
+
+Route repair
+------------
+
+The first pass (eco_repair.tcl at 5038915) read 137 gate branches at 511.4 to 624.5 ps against the
+tiles' registers' mean of 539.5 ps, removed 28 pads, added 80 and hoisted 7 gates, among them bank 1's
+read gate through its max-length buffer::
+
+  eco_clock: g_bank\[1\].u_bank.u_read_gate.u_icg at 624.5 ps up to clk_spine_node_4_5_net, 80.9 ps gained for 80.0 ps late, 0 pads
+
+It gave scan_in[39] and test_mode their port buffers, inserted 156 slew and 415 hold buffers and
+reached +9.8 ps setup and +8.0 ps hold in its own view (77 slew misses left there); 3,018 nets are
+routed again, and its guides routed in 90 s with no overflow (top-19's second pass: 736 hold buffers
+and 15,222 overflow).
+Its detailed route started at 05:24 at eight threads.
+
+The route as it came was also filled and finished (6_final in build/top9, 05:28) for a sign-off run
+of the layout without the repair (signoff-top-05).

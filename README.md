@@ -9,7 +9,8 @@ The unit peaks at 1,024 dense-equivalent MACs per cycle.
 
 ![The routed top, metal layers M2 to M6: eight tiles above and below the spine, whose horizontal buses run on M6 (pink)](runs/dabke_tcu_routed.png)
 
-The picture is the finished top of top-19-route with the signed-off tile of tile-13-rebuild merged, drawn from its GDS
+The picture is the top of top-20 as its detailed route left it (no router violation, before the route
+repair), filled and finished with the signed-off tile of tile-13-rebuild merged, drawn from its GDS
 by flow/tile/plot_layout.py up to M6 (the supply straps on M7 to M9 would cover the die).
 The routed tile is in runs/tcu_tile_routed.png (run tile-13-rebuild, metal layers M2 to M6).
 
@@ -37,7 +38,11 @@ reaches four registers (7c29915), four rows between the stacked scale macros (8f
 two-pass route repair.
 At global route it reads 512.8 to 660.7 ps at SS flat (spread 148.0 ps, estimates); its latest
 branch is bank 1's read gate, 88 ps of wire from its spine tap.
-Its detailed route had not ended when this was written.
+Its detailed route ended with no violation (1 h 44 min at eight threads), and flat on that route's
+own extraction, before any repair, every flop sees the clock 507.1 to 643.0 ps after the port at SS
+(spread 135.8 ps) with -18.6 ps setup and -12.7 ps hold at SS (runs/top-20-route.rst).
+Its first route repair is being routed, and a sign-off run of the route as it came
+(signoff-top-05) had not ended when this was written.
 
 The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and four changes have been made since for
 reports: 29e879a (the result stream's ready off two gate enables), the tile's assertions waiting for
