@@ -434,6 +434,9 @@ the tiles' flops                   530.6 to 583.4  flat, routed and extracted (t
 every flop of the unit             538.1 to 588.5  flat, the top after its tree (estimate, top-19)
 every flop of the unit             484.4 to 659.1  flat, routed and extracted, before the route
                                                    repair (top-19)
+every flop of the unit             508.9 to 678.6  flat, finished after the route repair (top-19)
+every flop of the unit             507.1 to 643.0  flat, routed and extracted, before the route
+                                                   repair (top-20)
 =================================  ==============  ================================================
 
 Routing moves the top's gate branches by up to 80 ps against their placement estimate, more than the
@@ -441,6 +444,9 @@ window allows, so the branches are aligned once more on the routed database with
 (``flow/top/eco_clock.tcl``).
 The tiles' gates are padded to the latest tile pin, and each gate branch is padded, or loses pads,
 or takes its clock from higher in the spine's tree, toward the tiles' registers' mean.
+A gate behind a slow-pin or max-length buffer takes that buffer up the tree with it.
+A second pass repeats the alignment on the first pass's own extraction, because the first pass's
+branches moved by up to 100 ps against its view once routed (top-19).
 
 A lower bound follows from the floorplan.
 The farthest tile flop lies about 830 um of wire from the clock port, which takes 360 to 420 ps at
