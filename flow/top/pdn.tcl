@@ -25,7 +25,101 @@ set bump_pitch [expr { [lindex [dict get $bump_columns VDD] 1] - [lindex [dict g
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_offset 2.7
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
+  -pitch $m7_pitch -offset $m7_offset
+
+# Rail ends
+# A row's rails take their current from the stacks under the M7 straps. Where a row ends at an
+# SRAM's side or at the core's edge, up to 9.4 um of rail beyond the last stack of a net is fed from
+# one end only, and clock buffers at such ends dropped VDD by 2.6% (pir-top19: rows ending at the
+# west side of bank 0's low data macro and at the east side of the weight buffer's macro 1). A rail fed at both ends of a
+# 10.8 um span drops as one fed from one end over 5.4 um under an even load, so each row end whose
+# last stack of a net lies more than half of that away gets a strap of the net about 1 um inside
+# the end. The grid starts with ground at the offset, and power lies half a pitch further.
+set rail_end_reach [expr {$m7_pitch / 4}]
+set rail_end_inset 1.0
+set m7_clearance 1.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set strap_centres [dict create VSS $m7_offset VDD [expr {$m7_offset + $m7_pitch / 2}]]
+proc rail_end_nearest {first pitch low high end} {
+  # distance from end to the nearest strap centre of first + k * pitch within [low, high]
+  set best inf
+  set k [expr {int(ceil(($low - $first) / $pitch))}]
+  for {set c [expr {$first + $k * $pitch}]} {$c <= $high} {set c [expr {$c + $pitch}]} {
+    set best [expr {min($best, abs($c - $end))}]
+  }
+  return $best
+}
+set row_ends {}
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  set low [expr {[$box xMin] / double($dbu)}]
+  set high [expr {[$box xMax] / double($dbu)}]
+  lappend row_ends [list $low $low $high 1] [list $high $low $high -1]
+}
+set added [dict create VDD {} VSS {}]
+foreach end [lsort -unique $row_ends] {
+  lassign $end x low high inward
+  foreach net {VDD VSS} {
+    set first [dict get $strap_centres $net]
+    if {[rail_end_nearest $first $m7_pitch $low $high $x] <= $rail_end_reach} {
+      continue
+    }
+    set taken 0
+    foreach centre [dict get $added $net] {
+      if {abs($centre - $x) <= $rail_end_reach && $centre >= $low && $centre <= $high} {
+        set taken 1
+      }
+    }
+    if {$taken} {
+      continue
+    }
+    # the place nearest rail_end_inset inside the end, on the straps' 0.054 um grid, clear of
+    # every strap of both nets, between 0.4 um and rail_end_reach inside the end
+    set centre {}
+    set best inf
+    for {set step 0} {$step <= 60} {incr step} {
+      set c [expr {round(($x + $inward * 0.4) / 0.054 + $inward * $step) * 0.054}]
+      if {abs($c - $x) > $rail_end_reach} {
+        break
+      }
+      set clear 1
+      foreach other {VDD VSS} {
+        set phase [expr {fmod($c - [dict get $strap_centres $other], $m7_pitch)}]
+        if {$phase < 0} {
+          set phase [expr {$phase + $m7_pitch}]
+        }
+        if {min($phase, $m7_pitch - $phase) < $m7_clearance} {
+          set clear 0
+        }
+        foreach placed [dict get $added $other] {
+          if {abs($placed - $c) < $m7_clearance} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear && abs(abs($c - $x) - $rail_end_inset) < $best} {
+        set best [expr {abs(abs($c - $x) - $rail_end_inset)}]
+        set centre $c
+      }
+    }
+    if {$centre eq {}} {
+      error "pdn: no room for a $net strap at the row end at $x um"
+    }
+    dict lappend added $net $centre
+  }
+}
+foreach net {VDD VSS} {
+  foreach centre [lsort -real [dict get $added $net]] {
+    add_pdn_stripe -grid core -layer M7 -nets $net -width $m7_width -pitch $m7_pitch \
+      -offset [format %.3f $centre] -number_of_straps 1
+  }
+  puts "pdn: [llength [dict get $added $net]] $net straps at row ends:\
+    [lmap c [lsort -real [dict get $added $net]] {format %.3f $c}]"
+}
 
 # Three M9 straps run under each bump, so the 16 um pad feeds them all, and
 # M8 straps run every 10 um with those of VSS halfway between.
