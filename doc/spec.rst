@@ -859,11 +859,23 @@ M7       0.544 um every 5.4 um per net, over     SRAM M6 straps, M8
          each SRAM
 M7       0.544 um every 10.8 um per net, VSS     rails through stacked vias, tile M6 pins
          5.4 um from VDD, outside the SRAMs
+M7       one 0.544 um strap of a net about 1 um  rails through stacked vias
+         inside each row end whose last stack of
+         that net lies over 2.7 um away
 M8       2.0 um every 10 um per net, VSS 5 um    M7
          from VDD
 M9       three 3.2 um straps under each bump     M8, and the bump pads
          column, 6 um apart
 =======  ======================================  ==============================================
+
+Rows end 1 um short of each SRAM's side and at the core's edges, where a rail beyond the last
+stack of a net is fed from one end only.
+On the regular straps that length reached 9.4 um, and clock buffers at such ends dropped VDD by 2.6%
+(pir-top19).
+A rail fed at both ends of a 10.8 um span drops as much under an even load as one fed from one end
+over 5.4 um, so ``flow/top/pdn.tcl`` reads the rows' ends and adds the single straps of the table
+where a net's last stack lies more than 2.7 um from an end (10 for VDD and 11 for VSS on the
+floorplan of 1546fed).
 
 Via arrays between M6 and M7 use a cut pitch of 0.08 um and between M8 and M9 one of 0.114 um,
 because the default arrays break the deck's cut spacing.

@@ -33,6 +33,16 @@ proc clock_spine::centre_of {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# A load's clock pin, which for an SRAM lies on its left edge, not at its centre.
+proc clock_spine::pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    return [centre_of [$iterm getInst]]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
 proc clock_spine::mean_point {points} {
   set x 0.0
   set y 0.0
@@ -483,7 +493,7 @@ proc clock_spine::clone_spread_gates {limit} {
         lappend loads $load
       }
     }
-    set points [lmap load $loads {centre_of [$load getInst]}]
+    set points [lmap load $loads {pin_point $load}]
     set xs [lsort -real [lmap point $points {lindex $point 0}]]
     set ys [lsort -real [lmap point $points {lindex $point 1}]]
     set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
