@@ -526,6 +526,7 @@ module dabke_tcu_tb;
   string stage_label[$];
   longint stage_mark[$];
   bit gates_found = 1'b0;
+  bit tile_gates_found = 1'b0;
 
   // a variable bound, because Verilator unrolls a loop with a constant one at every call site
   int stage_gate_count = 8 * 4 * STAGES;
@@ -592,6 +593,20 @@ module dabke_tcu_tb;
     end
     if (!gates_found) begin
       $display("NOTE clock gate checks by name left out: no top gate among %0d gate models, as in a netlist",
+               gate_total);
+      return;
+    end
+
+    // The tile's gate-level netlist clocks its lanes through cells, not gate models, so with the
+    // top in RTL around it (the tile's own gate-level runs) there is no tile gate to check by name.
+    tile_gates_found = 1'b0;
+    for (int i = 0; i < gate_total; i++) begin
+      if (gate_kind[i] == GATE_TILE) begin
+        tile_gates_found = 1'b1;
+      end
+    end
+    if (!tile_gates_found) begin
+      $display("NOTE lane stage gate checks left out: no tile gate among %0d gate models, as with tile netlists",
                gate_total);
       return;
     end

@@ -45,17 +45,22 @@ tile-cts: tile-place
 	$(TILE_ORFS) cts
 	$(MAKE) --no-print-directory tile-check CHECK_STAGE=4_cts
 
+# The repair after global routing fixes slew with a margin (percent of the 320 ps limit): without it
+# two nets of about 100 loads behind BUFx10 placement buffers routed at 313 ps in the flow's view and
+# at 335 ps in sign-off's at FF (tile-14). Placement and the tree are left as they were.
+TILE_ROUTE_SLEW_MARGIN ?= 10
 tile-route: tile-cts
-	$(TILE_ORFS) route
+	$(TILE_ORFS) route SLEW_MARGIN=$(TILE_ROUTE_SLEW_MARGIN)
 
 tile-final: tile-route
 	$(TILE_ORFS) finish
 
-# setup misses left after routing, mended by swapping cells to their SLVT twins
+# setup misses and loads over the slew limit left after routing, mended by SLVT twins
 ECO_SETUP_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 10
 tile-eco: tile-final
 	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tile/eco_timing.tcl RUN_LOG_NAME_STEM=6_0_eco_timing \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN)
 	$(TILE_ORFS) do-6_report do-gds
 
 # views for the top, one corner a session, from ABSTRACT_SOURCE
