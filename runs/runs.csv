@@ -58,3 +58,7 @@ signoff-top-04,dabke_tcu,signoff,50bd39e,-0.0859,-6.165,-0.0373,,1,224906,53389,
 handoff-02,both,handoff,50bd39e,,,,,,,,make -j 2 handoff from tile-13-rebuild and the finished top-19-route: 16 of 16 read-backs pass in about 10 min; tile 511 pins 888 arc sets 57985 cells; top 948 pins 1572 arc sets 53409 cells 8 tiles equal to the tile GDS
 top-19-eco2,dabke_tcu,route repair,e02d7f8,0.0041,0,0.0080,15262,,,,second route repair on top-19-route's own extraction in build/top8: attempt 1 killed for memory in its detailed route; with the hoist climbing through slow-pin and max-length buffers 11 gates hoisted (1 before) but 736 hold buffers (328 before) and the guides overflowed 15262 (GRT-0116); 83% of it at x 175-200 y 125-200 um over the weight buffer's west SRAMs; a hand move of one hoisted buffer read 368.3 ps with stale and 366.1 ps with estimated parasitics; not routed
 top-20-route,dabke_tcu,route,2301959,-0.0186,-0.157,-0.0127,0,0,224906,,collector result slots (ready to 4 registers) and 4 rows between the stacked scale macros; tree 26 clones 5 hoists 427 pads; GRT 0 overflow in 41 min: flat SS 512.8 to 660.7 spread 148.0 (FF 123.1) setup -12.5 hold -8.1 (estimates; bank 1's read gate 101 um from its tap behind a 116 um max-length wire); detailed route 0 violations in 1 h 44 min 23.2 GB at 8 threads; flat on its own extraction before repair SS 507.1 to 643.0 spread 135.8 (FF 119.5) setup -18.6 hold -12.7 (FF hold -15.6); first route repair: 7 hoists 28 pads removed 80 added 415 hold buffers +9.8/+8.0 in its view 3018 nets to route; guides 0 overflow
+tile-14-rebuild,tcu_tile,route,1546fed,0.0307,,,0,0,15790,,the tile built again from synthesis on a new machine (make NUM_CORES=8 tile-views 72 min); detailed route 25 min 0 violations; flow setup +30.7 ps
+signoff-tile-08,tcu_tile,signoff,1546fed,0.0375,,0.0028,,0,15790,,tile-14: SIGNOFF FAIL 23 passed; electrical 24 pins over 320 ps at SS (327.6) 4 at TT 36 at FF (335.0) on two nets of about 100 loads behind BUFx10 placement buffers; gatesim 0 of 20 and power and ir on the bench's lane gate lookup (tile netlists carry no gate models); gs-tile14 with the bench fixed: gatesim 20 of 20
+tile-15-slew,tcu_tile,route,4808f65,0.0433,,0.0020,0,0,15790,,tile-14's placement and tree routed again with a 10% slew margin in the repair after global routing (13 nets 23 buffers) and SLVT drivers for slow loads in the ECO (none needed); detailed route 18 min 43 s 0 violations
+signoff-tile-09,tcu_tile,signoff,4808f65,0.0433,0,0.0020,,0,15790,,tile-15: SIGNOFF PASS 27 passed; clock-pin slew 53.4 ps TT; port skew 18.4 ps; IR 0.47% VDD 0.45% VSS; power 30.8 mW; registers 181.2 ps after the clock pin at SS
