@@ -471,65 +471,6 @@ proc clock_spine::align_gates {} {
   detailed_placement
 }
 
-# A group whose loads' mean falls on a macro has loads on both of its sides: in top-21 bank macro 2's
-# read registers stood 102 west and 26 east of the SRAM, the gate was legalised east of it, and the
-# western leaves crossed the macro's 84 um (71 ps of wire and 236 ps of slew at SS, the latest flops
-# of the unit at 643 ps). Such a group is split by side, each side at its own loads' mean; a side of
-# fewer than CLOCK_GATE_SIDE_MIN loads goes with the other, and the gate then stands at the larger
-# side's mean. Returns {indices x y} for each group.
-proc clock_spine::split_at_macros {points groups} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set box [$inst getBBox]
-      lappend boxes [lmap v [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$v / double($dbu)}}]
-    }
-  }
-  set side_min [expr {[info exists ::env(CLOCK_GATE_SIDE_MIN)] ? $::env(CLOCK_GATE_SIDE_MIN) : 8}]
-  set result {}
-  foreach group $groups {
-    lassign [mean_point [lmap i $group {lindex $points $i}]] x y
-    set inside {}
-    foreach box $boxes {
-      lassign $box x_low y_low x_high y_high
-      if {$x > $x_low && $x < $x_high && $y > $y_low && $y < $y_high} {
-        set inside $box
-      }
-    }
-    if {$inside eq {}} {
-      lappend result [list $group $x $y]
-      continue
-    }
-    lassign $inside x_low y_low x_high y_high
-    set middle [expr {($x_low + $x_high) / 2}]
-    set west {}
-    set east {}
-    foreach i $group {
-      if {[lindex $points $i 0] < $middle} {
-        lappend west $i
-      } else {
-        lappend east $i
-      }
-    }
-    set sides [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} [list $west $east]]
-    lassign $sides major minor
-    if {[llength $minor] >= $side_min} {
-      foreach side $sides {
-        lassign [mean_point [lmap i $side {lindex $points $i}]] side_x side_y
-        lappend result [list $side $side_x $side_y]
-      }
-      puts [format "clock_spine: loads around the macro at (%.1f, %.1f) um split %d and %d" \
-        $x_low $y_low [llength $major] [llength $minor]]
-    } else {
-      lassign [mean_point [lmap i $major {lindex $points $i}]] side_x side_y
-      lappend result [list $group $side_x $side_y]
-    }
-  }
-  return $result
-}
-
 # A gate whose registers spread far gets a deep tree with a late tail: the weight path's gate clocks
 # registers and SRAMs over 470 um, and its last registers came 150 ps after the others
 # (top-12-cts). Such a gate is cloned, one clone for each group of its loads (k-means), each clone
@@ -556,10 +497,10 @@ proc clock_spine::clone_spread_gates {limit} {
     set xs [lsort -real [lmap point $points {lindex $point 0}]]
     set ys [lsort -real [lmap point $points {lindex $point 1}]]
     set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    set groups [split_at_macros $points [kmeans $points [expr {max(1, int(ceil($span / $limit)))}]]]
+    set groups [kmeans $points [expr {max(1, int(ceil($span / $limit)))}]]
     set index 0
-    foreach entry $groups {
-      lassign $entry group x y
+    foreach group $groups {
+      lassign [mean_point [lmap i $group {lindex $points $i}]] x y
       if {$index == 0} {
         set target $gate
       } else {
