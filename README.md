@@ -9,40 +9,34 @@ The unit peaks at 1,024 dense-equivalent MACs per cycle.
 
 ![The routed top, metal layers M2 to M6: eight tiles above and below the spine, whose horizontal buses run on M6 (pink)](runs/dabke_tcu_routed.png)
 
-The picture is the top of top-20 as its detailed route left it (no router violation, before the route
-repair), filled and finished with the signed-off tile of tile-13-rebuild merged, drawn from its GDS
+The picture is the top of top-21 as its detailed route left it (two router violations, before the
+route repair), filled and finished with the signed-off tile of tile-15-slew merged, drawn from its GDS
 by flow/tile/plot_layout.py up to M6 (the supply straps on M7 to M9 would cover the die).
-The routed tile is in runs/tcu_tile_routed.png (run tile-13-rebuild, metal layers M2 to M6).
+The routed tile is in runs/tcu_tile_routed.png (run tile-15-slew, metal layers M2 to M6).
 
 The design is not signed off.
 The tile is signed off at its measured outline, 153.90 x 102.60 um (15,790 um2), with the project's
-own clock tree (SIGNOFF PASS, signoff-tile-07): every gate is cloned to groups of at most 16
-registers and fanned out from the clock pin in two BUFx24 levels, and its registers see the clock
-146.8 to 196.4 ps after the pin at SS, routed and extracted.
-The top of top-19-route (224,906 um2) was routed in detail within M7 and repaired on its routed
-database, which left one router violation (an M4 spacing between the two stacked scale macros).
-Its sign-off (signoff-top-04) passes drc, lvs and the clock check (clock-pin slew 42.4 ps at TT,
-port skew 49.1 ps against 50 ps) and 17 other checks, and fails on setup (-85.9 ps on the result
-stream's ready into the collector's output registers), hold (-37.3 ps at FF on 450 endpoints), data
-slew (205 pins at SS, worst 570 ps), a scan input without a port buffer, the one router violation,
-and IR on VDD (2.60% against the top's 1.9% share, at two row ends beside macros).
-Its gatesim, power and IR first stopped on a bench lookup of clock gates by RTL name, since fixed.
-Flat over the unit, every flop sees the clock 508.9 to 678.6 ps after the port at SS (spread 169.8
-ps); the tiles' flops arrive at 538.4 to 585.5 ps, inside the 600 ps limit, and the misses are the
-top's own branches, which the route repair's clock alignment moved further than its view predicted.
-A second repair pass on that route's own extraction has not yet reached a routed database
-(runs/top-19-eco2.rst).
+own clock tree (SIGNOFF PASS, signoff-tile-09 on tile-15-slew at 4808f65): every gate is cloned to
+groups of at most 16 registers and fanned out from the clock pin in two BUFx24 levels, its
+registers see the clock 181.2 ps after the pin at SS on average, and the route stage repairs slew
+with a 10% margin, without which the rebuilt tile had 36 pins over the limit at FF
+(runs/tile-15-slew.rst).
 
-The next top, top-20, carries three fixes: the collector's two result slots, so that the ready
-reaches four registers (7c29915), four rows between the stacked scale macros (8fa2f99), and the
-two-pass route repair.
-At global route it reads 512.8 to 660.7 ps at SS flat (spread 148.0 ps, estimates); its latest
-branch is bank 1's read gate, 88 ps of wire from its spine tap.
-Its detailed route ended with no violation (1 h 44 min at eight threads), and flat on that route's
-own extraction, before any repair, every flop sees the clock 507.1 to 643.0 ps after the port at SS
-(spread 135.8 ps) with -18.6 ps setup and -12.7 ps hold at SS (runs/top-20-route.rst).
-Its first route repair is being routed, and a sign-off run of the route as it came
-(signoff-top-05) had not ended when this was written.
+The top was built again as top-21 (c9053ad) after its build folder was lost, with a strap of each
+supply beside every row end far from a stack (1546fed) and the spine's gates at the mean of their
+loads' clock pins.
+Its detailed route left two M6 spacings above the weight buffer's macro 1 (2 h 12 min at eight
+threads), and the flow's route repair has not run on it.
+Sign-off's layout checks on that route as it came (signoff-top-06, no drc and no RTL checks) pass IR
+at 1.70% VDD and 1.46% VSS against the top's 1.9% share (2.60% on VDD for top-19, signoff-top-04),
+lvs, power and eleven others, and fail on clock-pin slew (199.1 ps on ten registers of the weight
+buffer's macro 2, whose gate stands on the far side of its SRAM), setup (-26.7 ps at SS on
+``s_act_axis_tvalid``), hold (-20.0 ps at FF on 338 endpoints) and data slew (239 pins at SS).
+Flat over the unit on that route's own extraction, every flop sees the clock 517.0 to 652.3 ps after
+the port at SS (spread 135.3 ps), with the broadcast's root registers the latest and the west tiles'
+flops (up to 617.6 ps) about 50 ps after the east tiles' (runs/top-21-route.rst).
+The last top with its route repair, top-19-route, read 508.9 to 678.6 ps flat after it and failed
+setup by 85.9 ps (signoff-top-04, runs/signoff-top-04.rst).
 
 The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and four changes have been made since for
 reports: 29e879a (the result stream's ready off two gate enables), the tile's assertions waiting for
@@ -59,19 +53,19 @@ from its clock tree are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained throughput, K = 1,024 GEMM | at least 921.6 MACs per cycle | 933.94 (8,982 cycles) | bench workload, 238a0ac and signoff-tile-05 |
-| core clock at SS, tile | 1.0 GHz | +33.5 ps setup at SS, +3.1 ps hold, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-07 (tile-13-rebuild), 361e2b2 |
+| core clock at SS, tile | 1.0 GHz | +43.3 ps setup at SS, +2.0 ps hold at FF, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-09 (tile-15-slew), 4808f65 |
 | core clock at SS, top (tree) | 1.0 GHz | +0.9 ps after repair in the flow's view with the project's spine tree; flat -13.6 ps setup at SS, -1.0 ps hold at FF, -74.3 ps hold in shift (estimates, miss) | top-13-cts, 5005667 |
-| core clock at SS, top (global route) | 1.0 GHz | -0.5 ps setup and +8.0 ps hold after repair in the flow's view; flat -12.5 ps setup (s_wgt_axis_tready's output budget) and -8.1 ps hold at SS, +0.8 ps hold at FF on the global routes (estimates, miss) | top-20 at global route, 2301959 |
-| core clock at SS, top (routed) | 1.0 GHz | -85.9 ps setup at SS (m_res_axis_tready into the collector's output registers, 112 endpoints), -37.3 ps hold at FF (450), -7.1 ps hold at SS on the finished top (miss); flat -89.0 ps setup and -9.5 ps hold at SS | signoff-top-04 on top-19-route, 50bd39e; make flat-timing |
-| tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | make tile-floorplan-check on tile-13-rebuild; signoff-tile-07 |
+| core clock at SS, top (global route) | 1.0 GHz | -0.1 ps setup and +8.0 ps hold after repair in the flow's view; flat -19.6 ps setup (scan_in[24] into a tile's SI pin) and +11.7 ps hold at SS, +0.8 ps hold at FF on the global routes (estimates, miss) | top-21 at global route, c9053ad |
+| core clock at SS, top (routed) | 1.0 GHz | before the route repair: -26.7 ps setup at SS (s_act_axis_tvalid, 11 endpoints), -20.0 ps hold at FF (338), -12.1 ps at TT (miss), flat -37.9 ps setup at SS and -24.0 ps hold at FF; after the route repair (top-19-route): -85.9 ps setup at SS, -37.3 ps hold at FF (miss) | signoff-top-06 on top-21-route, 14de2aa; make flat-timing on its extraction; signoff-top-04 on top-19-route, 50bd39e |
+| tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | signoff-tile-09 (tile-15-slew), 4808f65; make tile-floorplan-check on tile-13-rebuild |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-18 tree |
-| clock insertion delay | at most 600 ps | tile alone 146.8 to 196.4 ps at SS (view of the routed tile); the whole unit 508.9 to 678.6 ps flat at SS on the finished top, the tiles' flops 538.4 to 585.5 ps and the top's own 508.9 to 678.6 ps (miss); 484.4 to 659.1 ps before the route repair | tile-13-rebuild; make flat-clock on top-19-route, 91c4217 |
-| clock skew | within 100 ps | tile alone 49.6 ps (view); the whole unit 169.8 ps at SS flat on the finished top (miss); 174.6 ps before the route repair; 123.3 ps at SS and 104.4 ps at FF on the global routes (estimates) | tile-13-rebuild; make flat-clock on top-19-route, 91c4217 |
+| clock insertion delay | at most 600 ps | tile alone 181.2 ps mean at SS after its pin (signoff-tile-09); the whole unit 517.0 to 652.3 ps flat at SS on top-21's route before repair, the tiles' flops 517.0 to 617.6 ps and the top's own 520.5 to 652.3 ps (miss); 508.9 to 678.6 ps on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, and on top-19-route, 91c4217 |
+| clock skew | within 100 ps | tile alone 40.3 ps (signoff-tile-09); the whole unit 135.3 ps at SS and 123.3 ps at FF flat on top-21's route before repair (miss); 169.8 ps at SS on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, and on top-19-route, 91c4217 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 8.1% (finished) | make slvt-share on tile-13-rebuild and top-19-route |
-| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.48% (VDD), 0.45% (VSS); top 2.60% (VDD, miss, at two row ends beside macros), 1.63% (VSS) at the workload's power of 366.5 mW, estimates on the SRAMs' typical views | signoff-tile-07; signoff run --only power,ir on top-19-route with fe33cde's bench |
+| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.47% (VDD), 0.45% (VSS); top 1.70% (VDD), 1.46% (VSS) on top-21's route before repair, estimates on the SRAMs' typical views; the sum per rail 2.17% and 1.91% | signoff-tile-09, 4808f65; signoff-top-06 on top-21-route, 14de2aa |
 | idle standard-cell power | at most 15% of full load | 8.1% (27.38 of 336.20 mW at TT) on the finished netlist of top-19-route with tile-13-rebuild | make power-ratios, power-01, 91c4217 |
 | two of eight tiles busy | at most 40% of full load | 35.0% (117.61 mW) on the same netlists | make power-ratios, power-01, 91c4217 |
-| tile power, workload | none | 30.8 mW at TT | signoff-tile-07 |
+| tile power, workload | none | 30.8 mW at TT | signoff-tile-09, 4808f65 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and top-19-route |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
 | BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, done 5,145 cycles after the start) on the final netlist of top-19-route, and a stuck bit in macro 7 reported in that macro alone (each of the twelve in turn on top-18-route) | make bist-gate on top-19-route; bist-gate-01, 92e6595 |
@@ -83,11 +77,12 @@ from its clock tree are estimates.
 | mutants, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | mutants-03, 43ae10b |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | top fe33cde (861 lines, 329 branches), signoff-tile-05; coverage passes in signoff-tile-06 |
 
-The tile is signed off: SIGNOFF PASS in signoff-tile-07 at its 153.90 x 102.60 um outline (worst
-clock-pin slew 56.8 ps at TT against 60 ps).
-The top's latest sign-off (runs/signoff-top-04.rst, on top-19-route) passes drc, lvs, clocks and 17
-other checks, is open on slack, electrical and routing, and failed gatesim, power and ir on a bench
-lookup since fixed (then gatesim 20 of 20, power 366.5 mW, IR 2.60% on VDD against 1.9%).
+The tile is signed off: SIGNOFF PASS in signoff-tile-09 at its 153.90 x 102.60 um outline (worst
+clock-pin slew 53.4 ps at TT against 60 ps, hold +2.0 ps at FF).
+The top's latest full sign-off (runs/signoff-top-04.rst, on top-19-route after its route repair)
+passes drc, lvs, clocks and 17 other checks, and is open on slack, electrical and routing.
+Sign-off's layout checks on top-21 before its route repair (runs/signoff-top-06.rst) pass IR, lvs
+and power, and fail on clock-pin slew, slack and data slew.
 The open items are listed in signoff/pending.
 
 ## Tools
