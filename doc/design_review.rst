@@ -76,6 +76,9 @@ where that stands.
        to 585.5 ps (484.4 to 659.1 ps before the repair). Fails on the top's own branches. Sign-off's
        own clock check passes on that top (signoff-top-04: clock-pin slew 42.4 ps at TT, port skew
        49.1 ps against 50 ps).
+       On top-21-route's detailed route before any repair, with the tiles of signoff-tile-09: every flop
+       517.0 to 652.3 ps at SS, spread 135.3 ps (runs/top-21-route.rst), and sign-off's clock check
+       fails on ten clock pins at 199.1 ps (signoff-top-06). Fails.
    * - B2
      - A 90 um spine left no room for the macros and the horizontal buses.
      - high
@@ -94,15 +97,20 @@ where that stands.
      - medium
      - Macro-grid straps on M5 and M6 over the SRAMs, bumps taken as 16 um pads.
      - ``signoff`` ir: tile 0.48% VDD and 0.45% VSS (signoff-tile-07), top 1.67% VDD and 1.75% VSS
-       (signoff-top-03), estimates on the SRAMs' typical views. Passes. signoff-top-04 did not judge
-       ir, because its workload stopped on the bench (runs/signoff-top-04.rst).
+       (signoff-top-03), estimates on the SRAMs' typical views. signoff-top-04 did not judge ir, because
+       its workload stopped on the bench (runs/signoff-top-04.rst); run again on top-19 with the bench
+       fixed it read 2.60% on VDD at two row ends beside macros (pir-top19), which the row-end straps of
+       1546fed feed. On top-21-route: tile 0.47% and 0.45% (signoff-tile-09), top 1.70% VDD and 1.46%
+       VSS (signoff-top-06, before the route repair). Passes.
    * - B5
      - SRAM hold buffers were missing from the top's cell estimate.
      - low
      - SRAM clock pins are placed about 60 ps ahead of their driving registers.
      - Hold at FF in ``signoff`` timing on the finished top of top-19-route (signoff-top-04):
        -37.3 ps on 450 endpoints, 7.429 ns in all, the worst at the collector's hop registers, none at
-       an SRAM pin (signoff-top-03: -18.7 ps on 388). Fails.
+       an SRAM pin (signoff-top-03: -18.7 ps on 388). On top-21-route before its repair: -20.0 ps on
+       338 endpoints, the worst from the activation loader into bank 0's data registers, none at an SRAM
+       pin (signoff-top-06). Fails.
    * - R1
      - A second weight image queued behind the first overwrote it before its run started.
      - high
@@ -116,7 +124,9 @@ where that stands.
        that the neighbors are balanced to.
      - ``signoff`` timing on the finished top of top-19-route (signoff-top-04): port skew passes
        (49.1 ps against 50 ps), hold at SS misses by 7.1 ps on ``s_wgt_axis_tdata`` into the weight
-       loader (8 endpoints). Fails.
+       loader (8 endpoints). On top-21-route before its repair (signoff-top-06): setup misses by 26.7
+       ps on ``s_act_axis_tvalid`` into the activation loader (11 endpoints) and hold at TT by 12.1 ps on
+       ``s_wgt_axis_tdata`` (4). Fails.
    * - R3
      - An asynchronously asserted reset pulled ready low inside the fabric's setup window and raised gate
        enables between edges.

@@ -15,7 +15,7 @@ Status
 ------
 
 The design is not signed off at the top level.
-The tile has SIGNOFF PASS in signoff-tile-07 (on tile-13-rebuild), but the top has no SIGNOFF PASS
+The tile has SIGNOFF PASS in signoff-tile-09 (on tile-15-slew), but the top has no SIGNOFF PASS
 yet.
 The last sign-off of the top (signoff-top-03, on top-15-route) failed drc and left slack, clocks,
 electrical, routing and lvs open.
@@ -220,16 +220,22 @@ The levels share 2.4% of the supply at the workload's power (3% at 1.25 times).
 =============  =====  ==============  ==============  =============================================
 level          limit  VDD             VSS             run
 =============  =====  ==============  ==============  =============================================
-``tcu_tile``   0.5%   0.48%           0.45%           signoff-tile-07
+``tcu_tile``   0.5%   0.47%           0.45%           signoff-tile-09, on tile-15-slew
 ``dabke_tcu``  1.9%   1.67%           1.75%           signoff-top-03, on top-15-route (estimates)
 ``dabke_tcu``  1.9%   1.69%           1.75%           top-17-pdn, the current grid in a scratch
                                                       session with sign-off's inputs (estimates)
+``dabke_tcu``  1.9%   2.60%           1.63%           pir-top19, on the finished top-19-route
+                                                      (estimates)
+``dabke_tcu``  1.9%   1.70%           1.46%           signoff-top-06, on top-21-route before its
+                                                      route repair, with the row-end straps
+                                                      (estimates)
 =============  =====  ==============  ==============  =============================================
 
 The top's figures rest on the SRAMs' typical-only view and on the SRAM powers that its sign-off
 configuration sets (5 mW for each 256x128 macro and 2 mW for each 256x32).
-top-19-route has the grid with the rail stacks of top-17-pdn (1.69% VDD and 1.75% VSS in a scratch
-run with sign-off's inputs), and its drop has not been measured by sign-off.
+top-19-route dropped 2.60% on VDD at two row ends beside macros, fed from one end over up to 9.4 um
+of rail; from top-21 on, a strap of each supply stands about 1 um inside every row end whose last
+stack of that net lies over 2.7 um away (doc/spec.rst, Power grid).
 
 Hand-off views
 --------------

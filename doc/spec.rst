@@ -437,6 +437,12 @@ every flop of the unit             484.4 to 659.1  flat, routed and extracted, b
 every flop of the unit             508.9 to 678.6  flat, finished after the route repair (top-19)
 every flop of the unit             507.1 to 643.0  flat, routed and extracted, before the route
                                                    repair (top-20)
+tile pin to its registers          181.2 mean      sign-off's extraction of the tile
+                                                   (signoff-tile-09, tile-15-slew)
+the tiles' flops                   517.0 to 617.6  flat, routed and extracted, before the route
+                                                   repair (top-21); west tiles about 50 later
+every flop of the unit             517.0 to 652.3  flat, routed and extracted, before the route
+                                                   repair (top-21)
 =================================  ==============  ================================================
 
 Routing moves the top's gate branches by up to 80 ps against their placement estimate, more than the
