@@ -64,5 +64,5 @@ tile-15-slew,tcu_tile,route,4808f65,0.0433,,0.0020,0,0,15790,,tile-14's placemen
 signoff-tile-09,tcu_tile,signoff,4808f65,0.0433,0,0.0020,,0,15790,,tile-15: SIGNOFF PASS 27 passed; clock-pin slew 53.4 ps TT; port skew 18.4 ps; IR 0.47% VDD 0.45% VSS; power 30.8 mW; registers 181.2 ps after the clock pin at SS
 top-21-route,dabke_tcu,route,c9053ad,-0.0379,-0.283,0.0104,0,2,224906,,the top built again on a new machine with the row-end straps (1546fed) and the gates at their loads' clock pins (c9053ad) on tile-14's views; tree 28 clones 5 hoists 323 pads 3372 hold buffers; GRT 53 min no overflow (flow -0.1/+8.0); flat at GRT SS 506.3 to 643.0 spread 136.7 (FF 112.0) setup -19.6 hold +11.7 (estimates; weight buffer macro 2's read gate legalised east of its SRAM and its western leaves across it); detailed route 2 h 12 min 24.0 GB: 2 M6 violations; flat on its own extraction with tile-15 SS 517.0 to 652.3 spread 135.3 (FF 123.3) func SS setup -37.9 hold +10.4; FF hold -24.0; shift SS +158.8/+3.0
 top-22-grt,dabke_tcu,global route,5ba6106,,,,0,,224906,,top-21's synthesis on tile-15's views with gate groups split at macros (6 groups); tree means 516.0 to 539.1 ps; flat at GRT SS 511.4 to 671.1 spread 159.7 (FF 139.9) setup -9.0 hold -3.4 FF hold -6.7 (estimates): the broadcast root gate's west clone 65 to 81 um from its leaves; reverted in 14de2aa; not routed
-signoff-top-06,dabke_tcu,signoff,14de2aa,-0.0267,-0.1385,-0.0200,,2,224906,,top-21-route as routed before repair filled and finished with tile-15 merged; signoff run --only all but drc bench coverage mutants rtl equiv crossings gatesim (19 checks): IR VDD 1.70% VSS 1.46% (pass; was 2.60% on top-19); lvs power grid structure placement macros sdc constrained exceptions corners parasitics pass; clocks fail 10 pins over 60 ps (199.1 ps at macro 2's read registers); slack setup -26.7 SS hold -20.0 FF -12.1 TT; electrical 239 pins at SS (446.9 ps)
-pir-top19,dabke_tcu,signoff,fe33cde,,,,,,224906,,signoff run --only power,ir on the finished top-19-route with the bench of fe33cde: power 366.5 mW at TT; IR VDD 2.603% (over the 1.9% share) and VSS 1.626%; the 19 nodes over 1.9% lie at two row ends beside macros (15 at y = 174.69 um west of bank 0's low data macro and 4 at y = 140.67 um east of the weight buffer's macro 1)
+signoff-top-06,dabke_tcu,signoff,14de2aa,-0.0267,-0.1385,-0.0200,,2,224906,,"top-21-route as routed before repair, filled and finished with tile-15 merged; signoff run --only with 19 checks (no drc, bench, coverage, mutants, rtl, equiv, crossings, gatesim): SIGNOFF FAIL 13 passed; IR VDD 1.70% VSS 1.46% (passes, failed only on its stale pending row; top-19 2.60%); lvs, power (365.4 mW), grid, structure, placement, macros, sdc, constrained, exceptions, corners, parasitics pass; clocks fail 10 pins over 60 ps (199.1 ps at macro 2 read registers); slack setup -26.7 SS, hold -20.0 FF, -12.1 TT; electrical 239 pins at SS (446.9 ps); routing open on the router's 2 M6 spacings; goals errored on the throughput goal for want of the bench"
+pir-top19,dabke_tcu,signoff,fe33cde,,,,,,224906,,"signoff run --only power,ir on the finished top-19-route with the bench of fe33cde: power 366.5 mW at TT; IR VDD 2.603% (over the 1.9% share) and VSS 1.626%; the 19 nodes over 1.9% lie at two row ends beside macros (15 at y = 174.69 um west of bank 0's low data macro and 4 at y = 140.67 um east of the weight buffer's macro 1)"
