@@ -19,6 +19,20 @@ proc clock_driver {inst} {
   return 0
 }
 
+# Swaps a cell to its SLVT twin and returns "name old new", or nothing where it has none.
+proc swap_to_slvt {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL twin]} {
+    return {}
+  }
+  set master [[ord::get_db] findMaster $twin]
+  if {$master eq "NULL"} {
+    return {}
+  }
+  $inst swapMaster $master
+  return "[$inst getName] $name $twin"
+}
+
 report_worst_slack -max -digits 2
 set swaps {}
 for {set round 0} {$round < 10} {incr round} {
@@ -33,17 +47,11 @@ for {set round 0} {$round < 10} {incr round} {
       if {$inst eq "NULL" || [clock_driver $inst]} {
         continue
       }
-      set name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL twin]} {
-        continue
+      set swap [swap_to_slvt $inst]
+      if {$swap ne {}} {
+        lappend swaps $swap
+        incr changed
       }
-      set master [[ord::get_db] findMaster $twin]
-      if {$master eq "NULL"} {
-        continue
-      }
-      $inst swapMaster $master
-      lappend swaps "[$inst getName] $name $twin"
-      incr changed
     }
   }
   puts "eco_timing: round $round, [llength $ends] endpoints under $margin ps, $changed cells swapped"
@@ -86,17 +94,11 @@ for {set round 0} {$round < 5} {incr round} {
       if {$inst eq "NULL" || [clock_driver $inst]} {
         continue
       }
-      set master_name [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_[RL]$} $master_name _ASAP7_75t_SL twin]} {
-        continue
+      set swap [swap_to_slvt $inst]
+      if {$swap ne {}} {
+        lappend slew_swaps $swap
+        incr changed
       }
-      set master [[ord::get_db] findMaster $twin]
-      if {$master eq "NULL"} {
-        continue
-      }
-      $inst swapMaster $master
-      lappend slew_swaps "[$inst getName] $master_name $twin"
-      incr changed
     }
   }
   puts "eco_timing: slew round $round, [llength $pins] pins over [expr {$slew_limit - $::env(ECO_SLEW_MARGIN)}] ps, $changed drivers swapped"
