@@ -42,6 +42,55 @@ foreach violation $violations {
   }
 }
 
+# clock trunk nets on the lower layers
+# Where M6 is full, the global route lays a few nets of the clock's trunk on M2 to M4, whatever
+# their layer range: in top-21-route the tiles' western branch (clk_tiles_left_net) took 207.5 um
+# of its 238.8 um there, 5,956 ohm against 2,457 ohm for its eastern twin, and the western tiles'
+# pins saw the clock 41 to 47 ps after the eastern ones. A trunk net drives only buffers and
+# gates; each one with more than ECO_TRUNK_LOW_UM of wire below M5 is routed again.
+proc low_wire_length {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set low 0.0
+  set last ""
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT} {
+      set last ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      if {$last ne "" && $last_layer eq $layer && $layer in {M1 M2 M3 M4}} {
+        set low [expr {$low + (abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])) / double($dbu)}]
+      }
+      set last [list $x $y]
+      set last_layer $layer
+    } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA || $opcode == $odb::dbWireDecoder_VIA} {
+      set via [expr {$opcode == $odb::dbWireDecoder_TECH_VIA ? [$decoder getTechVia] : [$decoder getVia]}]
+      set last_layer [[$via getTopLayer] getName]
+    }
+  }
+  return $low
+}
+set low_trunks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+    expr {[$iterm isOutputSignal] ? "" : [[[$iterm getInst] getMaster] getName]}}] ""]
+  if {![llength $loads] || [llength [lsearch -all -inline -not -regexp $loads {^(BUF|ICG)}]]} {
+    continue
+  }
+  set low [low_wire_length $net]
+  if {$low > $::env(ECO_TRUNK_LOW_UM)} {
+    lappend low_trunks [$net getName]
+    lappend reroute [$net getName]
+    puts [format "eco_repair: clock trunk %s has %.1f um below M5, routed again" [$net getName] $low]
+  }
+}
+
 # cells and connections before repair
 set masters [dict create]
 set locations [dict create]
