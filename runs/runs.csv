@@ -66,3 +66,4 @@ top-21-route,dabke_tcu,route,c9053ad,-0.0379,-0.283,0.0104,0,2,224906,,the top b
 top-22-grt,dabke_tcu,global route,5ba6106,,,,0,,224906,,top-21's synthesis on tile-15's views with gate groups split at macros (6 groups); tree means 516.0 to 539.1 ps; flat at GRT SS 511.4 to 671.1 spread 159.7 (FF 139.9) setup -9.0 hold -3.4 FF hold -6.7 (estimates): the broadcast root gate's west clone 65 to 81 um from its leaves; reverted in 14de2aa; not routed
 signoff-top-06,dabke_tcu,signoff,14de2aa,-0.0267,-0.1385,-0.0200,,2,224906,,"top-21-route as routed before repair, filled and finished with tile-15 merged; signoff run --only with 19 checks (no drc, bench, coverage, mutants, rtl, equiv, crossings, gatesim): SIGNOFF FAIL 13 passed; IR VDD 1.70% VSS 1.46% (passes, failed only on its stale pending row; top-19 2.60%); lvs, power (365.4 mW), grid, structure, placement, macros, sdc, constrained, exceptions, corners, parasitics pass; clocks fail 10 pins over 60 ps (199.1 ps at macro 2 read registers); slack setup -26.7 SS, hold -20.0 FF, -12.1 TT; electrical 239 pins at SS (446.9 ps); routing open on the router's 2 M6 spacings; goals errored on the throughput goal for want of the bench"
 pir-top19,dabke_tcu,signoff,fe33cde,,,,,,224906,,"signoff run --only power,ir on the finished top-19-route with the bench of fe33cde: power 366.5 mW at TT; IR VDD 2.603% (over the 1.9% share) and VSS 1.626%; the 19 nodes over 1.9% lie at two row ends beside macros (15 at y = 174.69 um west of bank 0's low data macro and 4 at y = 140.67 um east of the weight buffer's macro 1)"
+handoff-03,tcu_tile,handoff,af523ee,,,,,,15790,57854,the tile's eight hand-off read-backs on tile-15-slew (GDS; LEF with each of three Liberty views; netlist; SPEF; func and shift SDC): all pass; the top's views not written (no final top)
