@@ -138,4 +138,30 @@ dict for {name mean} $means {
     add_pads $clock $steps
   }
 }
-puts "eco_clock: $removed pads removed, $added added, $hoisted gates one level up"
+# Drivers whose every load moved up are removed, since the router stops on a net that has a
+# driver and no guide (DRT-0222, clk_spine_tap_4 and clk_spine_tap_11 in the first pass on
+# top-21-route); their input nets are then routed again with the rest.
+set dropped {}
+while 1 {
+  set empty {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK" && [llength [$output getITerms]] == 1
+        && ![llength [$output getBTerms]]} {
+      lappend empty $inst
+    }
+  }
+  if {![llength $empty]} {
+    break
+  }
+  foreach inst $empty {
+    set output [[$inst findITerm Y] getNet]
+    lappend dropped [$inst getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+puts "eco_clock: $removed pads removed, $added added, $hoisted gates one level up, [llength $dropped] drivers without loads removed: $dropped"

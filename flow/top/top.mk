@@ -69,7 +69,7 @@ top-route: top-cts
 $(TOP_RESULTS)/5_2_route_raw.spef: $(TOP_RESULTS)/5_2_route_raw.odb flow/top/eco_extract.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_route_eco_extract
 
-$(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_raw.spef flow/top/eco_repair.tcl
+$(TOP_RESULTS)/5_2_route_eco.odb: $(TOP_RESULTS)/5_2_route_raw.spef flow/top/eco_repair.tcl flow/top/eco_clock.tcl
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_route_eco_repair
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_2_route_eco.odb flow/top/eco_route.tcl
