@@ -35,10 +35,7 @@ proc add_pads {clock count} {
 # tiles to the latest tile pin
 # The branch to the western tiles ran about 25 to 33 ps later than to the eastern ones once routed
 # (top-18-route, top-19 at global route), and that difference widened the unit's window.
-# Pads are only ever added here, so a branch net that is routed again in this pass (eco_repair's
-# low clock trunks) leaves the tiles unpadded until the next pass has its new wires' extraction.
 set tile_pins [clock_tiles::tile_pins]
-set stale_branch [lsearch -all -inline -glob $low_trunks clk_tiles_*]
 set latest_pin -inf
 foreach pin $tile_pins {
   set latest_pin [expr {max($latest_pin, [get_property $pin arrival_max_rise])}]
@@ -46,7 +43,7 @@ foreach pin $tile_pins {
 set pin_sum 0.0
 foreach pin $tile_pins {
   set arrival [get_property $pin arrival_max_rise]
-  set steps [expr {[llength $stale_branch] ? 0 : int(round(($latest_pin - $arrival) / $pad_delay))}]
+  set steps [expr {int(round(($latest_pin - $arrival) / $pad_delay))}]
   set gate [[clock_tiles::driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
   add_pads [$gate findITerm CLK] $steps
   set pin_sum [expr {$pin_sum + $arrival + $steps * $pad_delay}]

@@ -42,12 +42,13 @@ foreach violation $violations {
   }
 }
 
-# clock trunk nets on the lower layers
+# clock trunk nets on the lower layers, reported
 # Where M6 is full, the global route lays a few nets of the clock's trunk on M2 to M4, whatever
 # their layer range: in top-21-route the tiles' western branch (clk_tiles_left_net) took 207.5 um
 # of its 238.8 um there, 5,956 ohm against 2,457 ohm for its eastern twin, and the western tiles'
 # pins saw the clock 41 to 47 ps after the eastern ones. A trunk net drives only buffers and
-# gates; each one with more than ECO_TRUNK_LOW_UM of wire below M5 is routed again.
+# gates. Routing such nets again here did not lift them: in the first pass on top-21-route the
+# western branch came back with 162.0 um on M4 and 2.3 um on M6 (runs/top-21-eco.rst).
 proc low_wire_length {net} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set decoder [odb::dbWireDecoder]
@@ -86,8 +87,7 @@ foreach net [$block getNets] {
   set low [low_wire_length $net]
   if {$low > $::env(ECO_TRUNK_LOW_UM)} {
     lappend low_trunks [$net getName]
-    lappend reroute [$net getName]
-    puts [format "eco_repair: clock trunk %s has %.1f um below M5, routed again" [$net getName] $low]
+    puts [format "eco_repair: clock trunk %s has %.1f um below M5" [$net getName] $low]
   }
 }
 
@@ -189,6 +189,16 @@ foreach group $groups {
   set x [expr {$sum_x / $count}]
   set y [expr {$sum_y / $count}]
   set input [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  # A lone slow pin sits at the end of a long wire, and a buffer beside it added that wire's whole
+  # delay and its own: 168.3 ps for bank 1's read gate in the first pass on top-21-route. Its buffer
+  # goes halfway along, which splits the wire.
+  foreach iterm [expr {$count == 1 ? [$input getITerms] : {}}] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set box [$iterm getBBox]
+      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2}]
+      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2}]
+    }
+  }
   set buffer [odb::dbInst_create $block $clock_buffer $::env(ECO_PREFIX)_clock_$index]
   set output [odb::dbNet_create $block $::env(ECO_PREFIX)_clock_net_$index]
   $output setSigType CLOCK
