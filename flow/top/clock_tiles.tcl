@@ -16,6 +16,8 @@ namespace eval clock_tiles {
   variable buffer BUFx16f_ASAP7_75t_SL
   variable hop 120.0
   variable gate_master ICGx8DC_ASAP7_75t_SL
+  # um between the SRAMs' upper edge and the branch's rows
+  variable row_clearance 2.0
 }
 
 proc clock_tiles::plain {name} {
@@ -289,22 +291,35 @@ proc clock_tiles::build {} {
   set port [$block findBTerm clk]
   set box [$port getBBox]
   set port_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # The branch's rows run just above the SRAMs. Along their upper edge, over the macros' own M6
+  # straps, the global route found no M6 for the western pair's nets and laid 207.5 um of
+  # clk_tiles_left_net on M2 to M4, and the western tiles' pins saw the clock 41 to 47 ps after
+  # the eastern ones (top-21-route); above the macros the rows' M6 was 26 to 44% used.
+  variable row_clearance
+  set sram_top -inf
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "tcu_tile"} {
+      set sram_top [expr {max($sram_top, [[$inst getBBox] yMax] / double($dbu))}]
+    }
+  }
+  set trunk_y [expr {max($port_y, $sram_top + $row_clearance)}]
   set centre [expr {([lindex $columns 0] + [lindex $columns 3]) / 2}]
   set left [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}]
   set right [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]
-  puts [format "clock_tiles: columns %s, trunk at %.2f um, pins' middle at %.2f um" $columns $port_y $middle]
+  puts [format "clock_tiles: columns %s, port at %.2f um, trunk at %.2f um, pins' middle at %.2f um" \
+    $columns $port_y $trunk_y $middle]
 
   # port to the centre
-  set net [add_buffer clk_tiles_root 2.0 $port_y [$port getNet]]
-  set net [chain clk_tiles_centre 2.0 $port_y $centre $port_y $net]
+  set net [add_buffer clk_tiles_root 2.0 $trunk_y [$port getNet]]
+  set net [chain clk_tiles_centre 2.0 $trunk_y $centre $trunk_y $net]
 
   # centre to the middle of each pair of columns, and on to each column's split
   set count 0
   foreach side {left right} pair {{0 1} {2 3}} {
-    set pair_net [chain clk_tiles_$side $centre $port_y [set $side] $port_y $net]
+    set pair_net [chain clk_tiles_$side $centre $trunk_y [set $side] $trunk_y $net]
     foreach column $pair {
       set cx [lindex $columns $column]
-      set split [chain clk_tiles_split_$column [set $side] $port_y $cx $middle $pair_net]
+      set split [chain clk_tiles_split_$column [set $side] $trunk_y $cx $middle $pair_net]
       foreach name $gates {
         set gate [$block findInst $name]
         set clock [$gate findITerm CLK]
