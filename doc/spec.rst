@@ -443,6 +443,11 @@ the tiles' flops                   517.0 to 617.6  flat, routed and extracted, b
                                                    repair (top-21); west tiles about 50 later
 every flop of the unit             517.0 to 652.3  flat, routed and extracted, before the route
                                                    repair (top-21)
+every flop of the unit             506.6 to 725.1  flat, routed and extracted, after a first route
+                                                   repair pass (top-21-eco, pass 1b, not kept)
+the tiles' flops                   511.9 to 576.1  flat, global route, rows above the SRAMs
+                                                   (top-23, estimate)
+every flop of the unit             511.9 to 679.1  flat, global route (top-23, estimate)
 =================================  ==============  ================================================
 
 Routing moves the top's gate branches by up to 80 ps against their placement estimate, more than the
@@ -470,9 +475,18 @@ The tree builder builds only the nets below the gates.
 Each gate whose registers arrive early is then padded with buffers ahead of its clock pin, up to the
 latest gate.
 The eight tile gates (ICGx8DC) sit beside their tiles' clock pins on a branch of their own
-(``flow/top/clock_tiles.tcl``): an H-tree of BUFx16f buffers from the clock port along the port's own
-row to the spine's centre, to the middle of each pair of columns and to a buffer halfway between each
-column's two tile pins, about 120 um a stage.
+(``flow/top/clock_tiles.tcl``): an H-tree of BUFx16f buffers from the clock port to the spine's
+centre, to the middle of each pair of columns and to a buffer halfway between each column's two tile
+pins, about 120 um a stage.
+The H-tree's rows run 2 um above the SRAMs' upper edge (ffe3799).
+Along that edge, over the macros' own M6 straps and the western buses, the global route of top-21
+found no M6 for the western pair's net and laid 207.5 of its 238.8 um on M2 to M4 (5,956 ohm against
+2,457 ohm for its eastern twin), and the western tiles' pins saw the clock 41 to 47 ps after the
+eastern ones once routed (runs/top-21-eco.rst).
+Routing that net again on the routed top did not lift it (162.0 um on M4).
+With the rows above the SRAMs (top-23, global route only), the western tiles' flops came within 19 ps
+of the eastern ones and every tile flop within 576.1 ps at SS (estimates), though the western pair's
+net still has 140.8 um below M5 (runs/top-23-grt.rst).
 After both are built, buffers at the root of one part align the tiles' registers (pin arrival plus
 the mean of the tile view's clock-tree paths) with the mean of the spine's registers.
 

@@ -67,3 +67,6 @@ top-22-grt,dabke_tcu,global route,5ba6106,,,,0,,224906,,top-21's synthesis on ti
 signoff-top-06,dabke_tcu,signoff,14de2aa,-0.0267,-0.1385,-0.0200,,2,224906,,"top-21-route as routed before repair, filled and finished with tile-15 merged; signoff run --only with 19 checks (no drc, bench, coverage, mutants, rtl, equiv, crossings, gatesim): SIGNOFF FAIL 13 passed; IR VDD 1.70% VSS 1.46% (passes, failed only on its stale pending row; top-19 2.60%); lvs, power (365.4 mW), grid, structure, placement, macros, sdc, constrained, exceptions, corners, parasitics pass; clocks fail 10 pins over 60 ps (199.1 ps at macro 2 read registers); slack setup -26.7 SS, hold -20.0 FF, -12.1 TT; electrical 239 pins at SS (446.9 ps); routing open on the router's 2 M6 spacings; goals errored on the throughput goal for want of the bench"
 pir-top19,dabke_tcu,signoff,fe33cde,,,,,,224906,,"signoff run --only power,ir on the finished top-19-route with the bench of fe33cde: power 366.5 mW at TT; IR VDD 2.603% (over the 1.9% share) and VSS 1.626%; the 19 nodes over 1.9% lie at two row ends beside macros (15 at y = 174.69 um west of bank 0's low data macro and 4 at y = 140.67 um east of the weight buffer's macro 1)"
 handoff-03,tcu_tile,handoff,af523ee,,,,,,15790,57854,the tile's eight hand-off read-backs on tile-15-slew (GDS; LEF with each of three Liberty views; netlist; SPEF; func and shift SDC): all pass; the top's views not written (no final top)
+top-21-eco-1b,dabke_tcu,route repair,ec58852,-0.0207,-0.0306,-0.0493,,24,224906,,"first route repair pass on top-21-route with the low clock trunks routed again (af523ee) and drivers left without loads removed (ec58852); router 1 h 39 min, 24 violations between the weight buffer's macros 1 and 2; the western branch came back 162.0 um on M4; a slow-pin buffer beside bank 1's read gate added 168.3 ps; flat on its own extraction SS 506.6 to 725.1 spread 218.5, FF hold -68.3; not finished"
+top-21-eco-1c,dabke_tcu,route repair,258b4c9,,,,73,,224906,,"the same pass with low trunks only reported, a lone slow clock pin's buffer halfway along its wire and the tile padding (274 pads): the repair's global route stopped on 73 overflows in the channel between the weight buffer's macros 1 and 2 (GRT-0116)"
+top-23-grt,dabke_tcu,global route,ffe3799,-0.0697,,0.0080,0,,224906,,"top-21's placement with the tiles' branch rows 2 um above the SRAMs; tree and GRT 71 min at 6 threads; flat at GRT SS 511.9 to 679.1 spread 167.2 (FF 159.4): tiles 511.9 to 576.1 (west within 19 ps of east, was 36 to 40), the top's own 557.9 to 679.1; func SS setup -56.2 (scan_in[24]) hold -3.7; FF hold -11.9 (estimates); not routed"
