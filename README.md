@@ -26,7 +26,13 @@ The top was built again as top-21 (c9053ad) after its build folder was lost, wit
 supply beside every row end far from a stack (1546fed) and the spine's gates at the mean of their
 loads' clock pins.
 Its detailed route left two M6 spacings above the weight buffer's macro 1 (2 h 12 min at eight
-threads), and the flow's route repair has not run on it.
+threads).
+The flow's route repair was then run on it (runs/top-21-eco.rst), and its first passes showed why
+the western tiles arrive late: the global route laid the tiles' western branch net on M2 to M4 over
+the SRAMs' M6 straps (207.5 of 238.8 um), which routing it again did not mend.
+The tree now runs that branch's rows 2 um above the SRAMs (ffe3799); at global route (top-23, not
+routed in detail) the western tiles then arrive within 19 ps of the eastern ones and every tile
+flop within 576.1 ps at SS (estimates, runs/top-23-grt.rst).
 Sign-off's layout checks on that route as it came (signoff-top-06, no drc and no RTL checks) pass IR
 at 1.70% VDD and 1.46% VSS against the top's 1.9% share (2.60% on VDD for top-19, signoff-top-04),
 lvs, power and eleven others, and fail on clock-pin slew (199.1 ps on ten registers of the weight
@@ -69,7 +75,7 @@ from its clock tree are estimates.
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and top-19-route |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
 | BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, done 5,145 cycles after the start) on the final netlist of top-19-route, and a stuck bit in macro 7 reported in that macro alone (each of the twelve in turn on top-18-route) | make bist-gate on top-19-route; bist-gate-01, 92e6595 |
-| scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342, top 7 x 1,905/1,906 and 64; 9,366 of 9,366 tile flops and 88,353 of 88,353 unit flops shifted through | make scan-shift-tile on tile-13-rebuild; scan-shift-top on top-19-route |
+| scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342, top 7 x 1,905/1,906 and 64; 9,366 of 9,366 tile flops and 88,353 of 88,353 unit flops shifted through | make scan-shift-tile on tile-15-slew (a9a729f) and tile-13-rebuild; scan-shift-top on top-19-route |
 | no control output unknown after reset | every control output | met at both levels: the top's RTL, the routed tile netlist with its scan chains, and the top with that netlist in all eight tiles (`scan_out` held at 0 outside shift) | make four-state on tile-13-rebuild, f4ddc6b |
 | tile cells | 26,000 planned, 52,000 ceiling, 1.5 x after synthesis | 56,696 after synthesis, 58,705 routed without taps and fill | signoff-tile-05 (tile-10) |
 | top's own cells | 15,000 planned, 30,000 ceiling | 30,868 after synthesis, 45,934 after the tree without taps | top-09-cts |
@@ -128,6 +134,7 @@ On two threads the target takes about 10 minutes.
 `make handoff-bad` cuts the tile's abstract short and must see its read-back fail (ODB-0292).
 The views are build products and are not committed.
 On tile-13-rebuild and the finished top-19-route every read-back passed (runs/handoff-02.rst).
+The tile's eight read-backs passed again on tile-15-slew, the signed-off tile (runs/handoff-03.rst).
 The top's views come from a layout that has not passed sign-off, and must be written again once it
 does.
 
