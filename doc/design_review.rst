@@ -78,7 +78,11 @@ where that stands.
        49.1 ps against 50 ps).
        On top-21-route's detailed route before any repair, with the tiles of signoff-tile-09: every flop
        517.0 to 652.3 ps at SS, spread 135.3 ps (runs/top-21-route.rst), and sign-off's clock check
-       fails on ten clock pins at 199.1 ps (signoff-top-06). Fails.
+       fails on ten clock pins at 199.1 ps (signoff-top-06).
+       The route repair's passes on that route made it worse (506.6 to 725.1 ps and 556.6 to 797.8 ps,
+       runs/top-21-eco.rst). With the tiles' branch rows above the SRAMs (ffe3799), top-23 at global
+       route reads the tiles' flops 511.9 to 576.1 ps and the unit 511.9 to 679.1 ps at SS, spread
+       167.2 ps (estimates, runs/top-23-grt.rst). Fails.
    * - B2
      - A 90 um spine left no room for the macros and the horizontal buses.
      - high

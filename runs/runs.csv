@@ -71,3 +71,4 @@ top-21-eco-1b,dabke_tcu,route repair,ec58852,-0.0207,-0.0306,-0.0493,,24,224906,
 top-21-eco-1c,dabke_tcu,route repair,258b4c9,,,,73,,224906,,"the same pass with low trunks only reported, a lone slow clock pin's buffer halfway along its wire and the tile padding (274 pads): the repair's global route stopped on 73 overflows in the channel between the weight buffer's macros 1 and 2 (GRT-0116)"
 top-23-grt,dabke_tcu,global route,ffe3799,-0.0697,,0.0080,0,,224906,,"top-21's placement with the tiles' branch rows 2 um above the SRAMs; tree and GRT 71 min at 6 threads; flat at GRT SS 511.9 to 679.1 spread 167.2 (FF 159.4): tiles 511.9 to 576.1 (west within 19 ps of east, was 36 to 40), the top's own 557.9 to 679.1; func SS setup -56.2 (scan_in[24]) hold -3.7; FF hold -11.9 (estimates); not routed"
 scan-tile-15,tcu_tile,own check,a9a729f,,,,,,15790,,make scan-shift-tile on tile-15-slew's final database: 4 chains of 2341/2342 flops shifted through with their inversions; 9366 of 9366 scan flops; SCAN SHIFT PASS
+top-21-eco-1d,dabke_tcu,route repair,258b4c9,-0.2964,-1.0091,-0.1543,73,253,224906,,"pass 1c run with ECO_ALLOW_CONGESTION=1 on the command line (diagnosis): router about 1 h 50 min, 253 violations all in the channel between the weight buffer macros 1 and 2; flat on its own extraction: tiles 563.2 to 622.0, the top 556.6 to 797.8 (bank 1 read registers behind a slow-pin buffer legalised off bank 1 scale macro), spread 241.2 SS / 224.0 FF; func SS setup -296.4, FF hold -154.3; not kept"

@@ -46,4 +46,33 @@ pass   commit   what happened
                wire; the tile padding back (274 pads on the gate branches, tiles' mean
                578.6 ps). The repair's global route ended with 73 overflows in the same
                channel between macros 1 and 2 and stopped (GRT-0116).
+1d     258b4c9  As 1c, with ``ECO_ALLOW_CONGESTION=1`` given on make's command line (a diagnosis
+               setting, so that the repaired database is written despite the overflows).
+               Routed in about 1 h 50 min with 253 violations, all in the channel between the
+               weight buffer's macros 1 and 2 (x = 180 to 200 um, y = 170 to 190 um). Flat on
+               its own extraction: tiles 563.2 to 622.0 ps (aligned within 14 ps), the top's
+               own flops 556.6 to 797.8 ps, spread 241.2 ps at SS (224.0 ps at FF); func
+               setup -296.4 ps at SS, hold -141.4 ps at SS and -154.3 ps at FF. Not kept.
 =====  =======  ============================================================================
+
+The channel between macros 1 and 2
+----------------------------------
+
+Macro 1 (mirrored) and macro 2 face each other across a 12 um channel (x = 181.27 to 193.27 um),
+both with their pins on that side, and their write gates and read registers gather there.
+Every repair pass that added cells there failed to route it: pass 1b left 24 violations there,
+pass 1c's global route overflowed there 73 times, and pass 1d left all its 253 violations there.
+top-21's own detailed route had left only 2, above macro 1.
+
+In pass 1d the lone slow clock pin of bank 1's read gate got its buffer halfway along its wire,
+at (342.85, 125.96) um, which lies on bank 1's scale macro; legalised farther off, it made bank 1's
+read registers the latest flops at 797.8 ps (725.1 ps in pass 1b with the buffer beside the gate).
+
+Outcome
+-------
+
+None of the passes gave a better top than top-21's own route, which stays the best routed top
+(signoff-top-06).
+The route repair on this floorplan needs room in the channel between the weight buffer's macros 1
+and 2 and a slow-pin buffer that avoids macros, and its tile padding (274 pads, about 26 ps on
+every gate branch) moves the whole unit later, against the 600 ps limit.

@@ -191,7 +191,9 @@ foreach group $groups {
   set input [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
   # A lone slow pin sits at the end of a long wire, and a buffer beside it added that wire's whole
   # delay and its own: 168.3 ps for bank 1's read gate in the first pass on top-21-route. Its buffer
-  # goes halfway along, which splits the wire.
+  # goes halfway along, which splits the wire. In pass 1d on top-21-route that point fell on bank
+  # 1's scale macro, the legalised buffer ended farther off, and bank 1's read registers came at
+  # 797.8 ps (runs/top-21-eco.rst): a point on a macro is not yet avoided.
   foreach iterm [expr {$count == 1 ? [$input getITerms] : {}}] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       set box [$iterm getBBox]

@@ -65,8 +65,8 @@ from its clock tree are estimates.
 | core clock at SS, top (routed) | 1.0 GHz | before the route repair: -26.7 ps setup at SS (s_act_axis_tvalid, 11 endpoints), -20.0 ps hold at FF (338), -12.1 ps at TT (miss), flat -37.9 ps setup at SS and -24.0 ps hold at FF; after the route repair (top-19-route): -85.9 ps setup at SS, -37.3 ps hold at FF (miss) | signoff-top-06 on top-21-route, 14de2aa; make flat-timing on its extraction; signoff-top-04 on top-19-route, 50bd39e |
 | tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | signoff-tile-09 (tile-15-slew), 4808f65; make tile-floorplan-check on tile-13-rebuild |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-18 tree |
-| clock insertion delay | at most 600 ps | tile alone 181.2 ps mean at SS after its pin (signoff-tile-09); the whole unit 517.0 to 652.3 ps flat at SS on top-21's route before repair, the tiles' flops 517.0 to 617.6 ps and the top's own 520.5 to 652.3 ps (miss); 508.9 to 678.6 ps on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, and on top-19-route, 91c4217 |
-| clock skew | within 100 ps | tile alone 40.3 ps (signoff-tile-09); the whole unit 135.3 ps at SS and 123.3 ps at FF flat on top-21's route before repair (miss); 169.8 ps at SS on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, and on top-19-route, 91c4217 |
+| clock insertion delay | at most 600 ps | tile alone 181.2 ps mean at SS after its pin (signoff-tile-09); the whole unit 517.0 to 652.3 ps flat at SS on top-21's route before repair, the tiles' flops 517.0 to 617.6 ps and the top's own 520.5 to 652.3 ps (miss); top-23 at global route with the tiles' branch above the SRAMs: tiles 511.9 to 576.1 ps, the unit 511.9 to 679.1 ps (estimates, miss); the route repair's passes on top-21 506.6 to 725.1 and 556.6 to 797.8 ps (not kept); 508.9 to 678.6 ps on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, top-23 at global route, ffe3799 (runs/top-23-grt.rst), top-21-eco, 258b4c9, and top-19-route, 91c4217 |
+| clock skew | within 100 ps | tile alone 40.3 ps (signoff-tile-09); the whole unit 135.3 ps at SS and 123.3 ps at FF flat on top-21's route before repair (miss); 167.2 ps at SS on top-23 at global route (estimate, miss); 169.8 ps at SS on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, and on top-19-route, 91c4217 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 8.1% (finished) | make slvt-share on tile-13-rebuild and top-19-route |
 | static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.47% (VDD), 0.45% (VSS); top 1.70% (VDD), 1.46% (VSS) on top-21's route before repair, estimates on the SRAMs' typical views; the sum per rail 2.17% and 1.91% | signoff-tile-09, 4808f65; signoff-top-06 on top-21-route, 14de2aa |
 | idle standard-cell power | at most 15% of full load | 8.1% (27.38 of 336.20 mW at TT) on the finished netlist of top-19-route with tile-13-rebuild | make power-ratios, power-01, 91c4217 |
