@@ -471,6 +471,13 @@ The top's tree has two parts.
 The spine's tree (``flow/top/clock_spine.tcl``) runs a trunk from the clock port along the band above
 the SRAMs to the spine's centre and a binary tree of placed buffers from there to taps, each tap at
 the centre of a group of gates no farther than 50 um from it.
+A gate whose registers spread over more than 100 um (x plus y) is cloned, one clone for each group of
+them, and from top-24 on a gate whose registers stand on both sides of an SRAM is first split at the
+macro, each side with at least 16 of them.
+Bank 1's read gate had clocked 288 registers west and east of its high data macro 116 to 175 ps after
+its own clock pin, against about 95 ps for a gate of 128 registers on one side, and weight buffer 2's
+read gate reached 26 of its registers across its macro, with clock slews up to 199.1 ps at TT (top-23-grt,
+signoff-top-06).
 The tree builder builds only the nets below the gates.
 Each gate whose registers arrive early is then padded with buffers ahead of its clock pin, up to the
 latest gate.
@@ -837,7 +844,7 @@ The two 256x32 macros are stacked into one 84 um column.
 macro                  orientation  pins   place, west to east
 =====================  ===========  =====  ===============================================
 weight buffer 0        R0           west   first between columns 0 and 1
-weight buffer 1        MY           east   second, then a 12 um channel
+weight buffer 1        MY           east   second, then a 20 um channel
 weight buffer 2        R0           west   third
 bank 0 bits 127:0      R0           west   first between columns 1 and 2
 bank 0 bits 255:128    MY           east   second, then an 8 um channel
@@ -845,12 +852,17 @@ bank 0 scale           R0           west   third, stacked over the bank 1 scale
 bank 1 scale           MY           east   third, then an 8 um channel
 bank 1 bits 255:128    R0           west   fourth
 bank 1 bits 127:0      MY           east   fifth
-weight buffer 3        MY           east   first between columns 2 and 3, then a 12 um channel
+weight buffer 3        MY           east   first between columns 2 and 3, then a 20 um channel
 weight buffer 4        R0           west   second
 weight buffer 5        MY           east   third
 =====================  ===========  =====  ===============================================
 
-A weight group is 62.16 um wide and the activation group 91.24 um.
+A weight group is 70.16 um wide and the activation group 91.24 um.
+The channel between weight buffers 1 and 2 takes the pins of both, and the loaders' traffic from the
+west end passes it.
+At 12 um it held 30.3% of its area in cells, against 17.5% in its eastern twin, and every router
+violation and global-route overflow of the route repair's passes on top-21 lay in it
+(runs/top-21-eco.rst), so both weight channels are 20 um wide from top-24 on.
 
 The activation group is the widest, so the gap between two columns' pin windows, the column pitch
 less the window, must hold 91.24 um and 1 um of clearance on each side.

@@ -471,6 +471,62 @@ proc clock_spine::align_gates {} {
   detailed_placement
 }
 
+# The loads' indices on each side of every SRAM that stands between them, west to east. A gate
+# whose registers lie on both sides of an SRAM got one tree whose far leaves crossed the macro:
+# weight buffer macro 2's read registers had clock slews up to 199.1 ps at TT behind it (signoff-top-06),
+# and bank 1's read gate, 288 registers west and east of its high data macro, clocked them 116 to
+# 175 ps after its clock pin, against about 95 ps for a gate of 128 registers on one side
+# (top-23-grt). A side with fewer than sram_side_min loads stays with its neighbour.
+namespace eval clock_spine {
+  variable sram_side_min 16
+}
+
+proc clock_spine::sides_of_macros {points} {
+  variable sram_side_min
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set xs [lsort -real [lmap point $points {lindex $point 0}]]
+  set ys [lsort -real [lmap point $points {lindex $point 1}]]
+  set cuts {}
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x_low [expr {[$box xMin] / double($dbu)}]
+    set x_high [expr {[$box xMax] / double($dbu)}]
+    if {[lindex $xs 0] < $x_low && [lindex $xs end] > $x_high
+        && [lindex $ys 0] < [$box yMax] / double($dbu) && [lindex $ys end] > [$box yMin] / double($dbu)} {
+      lappend cuts [expr {($x_low + $x_high) / 2}]
+    }
+  }
+  set sides [lrepeat [expr {[llength $cuts] + 1}] {}]
+  set cuts [lsort -real $cuts]
+  set index 0
+  foreach point $points {
+    set side 0
+    foreach cut $cuts {
+      if {[lindex $point 0] > $cut} {
+        incr side
+      }
+    }
+    lset sides $side [concat [lindex $sides $side] $index]
+    incr index
+  }
+  set kept {}
+  foreach side $sides {
+    if {![llength $side]} {
+      continue
+    }
+    if {[llength $kept] && ([llength $side] < $sram_side_min || [llength [lindex $kept end]] < $sram_side_min)} {
+      lset kept end [concat [lindex $kept end] $side]
+    } else {
+      lappend kept $side
+    }
+  }
+  return $kept
+}
+
 # A gate whose registers spread far gets a deep tree with a late tail: the weight path's gate clocks
 # registers and SRAMs over 470 um, and its last registers came 150 ps after the others
 # (top-12-cts). Such a gate is cloned, one clone for each group of its loads (k-means), each clone
@@ -494,10 +550,16 @@ proc clock_spine::clone_spread_gates {limit} {
       }
     }
     set points [lmap load $loads {pin_point $load}]
-    set xs [lsort -real [lmap point $points {lindex $point 0}]]
-    set ys [lsort -real [lmap point $points {lindex $point 1}]]
-    set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-    set groups [kmeans $points [expr {max(1, int(ceil($span / $limit)))}]]
+    set groups {}
+    foreach side [sides_of_macros $points] {
+      set members [lmap i $side {lindex $points $i}]
+      set xs [lsort -real [lmap point $members {lindex $point 0}]]
+      set ys [lsort -real [lmap point $members {lindex $point 1}]]
+      set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+      foreach group [kmeans $members [expr {max(1, int(ceil($span / $limit)))}]] {
+        lappend groups [lmap i $group {lindex $side $i}]
+      }
+    }
     set index 0
     foreach group $groups {
       lassign [mean_point [lmap i $group {lindex $points $i}]] x y

@@ -180,6 +180,37 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
+# The point on the straight line from a pin (x0, y0) to its driver (x1, y1) nearest its middle that
+# lies at least 1 um off every macro, in steps of a twentieth; the pin's own point if none does.
+proc point_off_macros {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+  }
+  foreach step {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10} {
+    set t [expr {0.5 + $step * 0.05}]
+    set x [expr {$x0 + $t * ($x1 - $x0)}]
+    set y [expr {$y0 + $t * ($y1 - $y0)}]
+    set free 1
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x > $left - 1.0 && $x < $right + 1.0 && $y > $bottom - 1.0 && $y < $top + 1.0} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      return [list $x $y]
+    }
+  }
+  return [list $x0 $y0]
+}
+
 # insert_buffer calls the legalizer, which has no grid in this session and stops the program
 set clock_buffer [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
 set index 0
@@ -193,12 +224,12 @@ foreach group $groups {
   # delay and its own: 168.3 ps for bank 1's read gate in the first pass on top-21-route. Its buffer
   # goes halfway along, which splits the wire. In pass 1d on top-21-route that point fell on bank
   # 1's scale macro, the legalised buffer ended farther off, and bank 1's read registers came at
-  # 797.8 ps (runs/top-21-eco.rst): a point on a macro is not yet avoided.
+  # 797.8 ps (runs/top-21-eco.rst), so the point nearest halfway that lies off every macro is taken.
   foreach iterm [expr {$count == 1 ? [$input getITerms] : {}}] {
     if {[$iterm getIoType] eq "OUTPUT"} {
       set box [$iterm getBBox]
-      set x [expr {($x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu) / 2}]
-      set y [expr {($y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu) / 2}]
+      lassign [point_off_macros $x $y [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] x y
     }
   }
   set buffer [odb::dbInst_create $block $clock_buffer $::env(ECO_PREFIX)_clock_$index]

@@ -18,7 +18,12 @@ SRAM_CLEARANCE_ROWS = 4
 # against the lower one's obstruction in every route (top-18-route, top-19-route).
 STACK_GAP_ROWS = 4
 PIN_CLEARANCE = 1.0
-WEIGHT_CHANNEL = 12.0
+# The channel between the weight buffer's macros 1 and 2 (and 3 and 4) takes the pins of both.
+# At 12 um the western one held 30% of its area in cells, against 17.5% in the eastern one, since the
+# loaders' traffic from the west end passes it, and every router violation and global-route overflow
+# of the route repair's passes on top-21 lay in it (runs/top-21-eco.rst). The groups leave about
+# 29 um of their zones free, so the channels take 8 um of it.
+WEIGHT_CHANNEL = 20.0
 ACT_CHANNEL = 8.0
 PIN_MARGIN = 1.0
 BUMP_PITCH = 50.0
