@@ -148,6 +148,19 @@ proc clock_spine::is_gate {inst} {
   return [string match ICG* [[$inst getMaster] getName]]
 }
 
+# every spine gate FIRM, which the legaliser does not move; the tiles' gates move later with their
+# branch (clock_tiles::build)
+proc clock_spine::hold_gates {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[is_gate $inst] && [$inst getName] ni $clock_tiles::gates} {
+      $inst setPlacementStatus FIRM
+      incr count
+    }
+  }
+  puts "clock_spine: $count clock gates held in place"
+}
+
 proc clock_spine::build {} {
   variable hop
   variable taps_wanted
@@ -527,6 +540,47 @@ proc clock_spine::sides_of_macros {points} {
   return $kept
 }
 
+# Where a gate of the given width stands among its loads: at the register nearest their centre,
+# and clear of any SRAM on that register's side of it. At the centre itself weight buffer 2's read
+# gate fell 1.2 um short of its macro's west edge, the legaliser moved it to the macro's east side,
+# and its tree crossed the macro to reach the 100-odd registers in the channel west of it: they
+# came 575.2 to 669.5 ps at SS (top-24 at global route), the unit's latest.
+proc clock_spine::seat_of {loads points width} {
+  lassign [mean_point $points] x y
+  set best ""
+  set distance inf
+  foreach load $loads point $points {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      continue
+    }
+    set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $point
+    }
+  }
+  if {$best ne ""} {
+    lassign $best x y
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$width / 2.0 + 0.5}]
+  foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    if {$y < [$box yMin] / double($dbu) || $y > [$box yMax] / double($dbu)
+        || $x < $left - $reach || $x > $right + $reach} {
+      continue
+    }
+    set x [expr {$x < ($left + $right) / 2 ? $left - $reach : $right + $reach}]
+  }
+  return [list $x $y]
+}
+
 # A gate whose registers spread far gets a deep tree with a late tail: the weight path's gate clocks
 # registers and SRAMs over 470 um, and its last registers came 150 ps after the others
 # (top-12-cts). Such a gate is cloned, one clone for each group of its loads (k-means), each clone
@@ -562,7 +616,8 @@ proc clock_spine::clone_spread_gates {limit} {
     }
     set index 0
     foreach group $groups {
-      lassign [mean_point [lmap i $group {lindex $points $i}]] x y
+      lassign [seat_of [lmap i $group {lindex $loads $i}] [lmap i $group {lindex $points $i}] \
+        [expr {[[$gate getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]] x y
       if {$index == 0} {
         set target $gate
       } else {
