@@ -72,3 +72,6 @@ top-21-eco-1c,dabke_tcu,route repair,258b4c9,,,,73,,224906,,"the same pass with 
 top-23-grt,dabke_tcu,global route,ffe3799,-0.0697,,0.0080,0,,224906,,"top-21's placement with the tiles' branch rows 2 um above the SRAMs; tree and GRT 71 min at 6 threads; flat at GRT SS 511.9 to 679.1 spread 167.2 (FF 159.4): tiles 511.9 to 576.1 (west within 19 ps of east, was 36 to 40), the top's own 557.9 to 679.1; func SS setup -56.2 (scan_in[24]) hold -3.7; FF hold -11.9 (estimates); not routed"
 scan-tile-15,tcu_tile,own check,a9a729f,,,,,,15790,,make scan-shift-tile on tile-15-slew's final database: 4 chains of 2341/2342 flops shifted through with their inversions; 9366 of 9366 scan flops; SCAN SHIFT PASS
 top-21-eco-1d,dabke_tcu,route repair,258b4c9,-0.2964,-1.0091,-0.1543,73,253,224906,,"pass 1c run with ECO_ALLOW_CONGESTION=1 on the command line (diagnosis): router about 1 h 50 min, 253 violations all in the channel between the weight buffer macros 1 and 2; flat on its own extraction: tiles 563.2 to 622.0, the top 556.6 to 797.8 (bank 1 read registers behind a slow-pin buffer legalised off bank 1 scale macro), spread 241.2 SS / 224.0 FF; func SS setup -296.4, FF hold -154.3; not kept"
+top-23-route,dabke_tcu,route,ffe3799,0.0012,0,-0.0120,0,0,224906,,"top-23's global route routed in detail at 8 threads: 2 h 41 min 29.3 GB, 0 violations at iteration 6; flat on its own extraction SS 513.1 to 704.6 spread 191.5 (FF 180.2): west tiles 534.2 to 592.0, east 513.1 to 565.3 (clk_tiles_left_net still 142 um on M2 to M4), the top 534.5 to 704.6 (bank 1's read registers); func SS setup +1.2 hold -12.0; FF hold -33.3; not taken further"
+top-24-grt,dabke_tcu,global route,a3c86a4,-0.0410,-0.0723,-0.0028,0,,224906,,"top rebuilt from synthesis with 20 um weight channels and gates split at their SRAMs (35 clones); GRT 50 min no overflow, flow -20.4/+8.0; flat at GRT SS 511.0 to 665.9 spread 154.9 (FF 131.2): tiles 511.0 to 560.9 (within 5 ps), bank 1 read 556 to 561 (was 623 to 681), weight buffer 2 read 575.2 to 669.5 (gate legalised across its macro); func FF hold -3.2 (estimates); not routed"
+top-25-grt,dabke_tcu,global route,56f495c,-0.0270,-0.0670,-0.0008,0,,224906,,"top-24's placement with spine gates seated at a register and held FIRM; tree and GRT 58 min at 7 threads no overflow, flow -22.8/+8.0; flat at GRT SS 509.5 to 648.6 spread 139.1: tiles 509.5 to 559.2, the top 525.9 to 648.6 (collector slot 0 last_q; weight buffer 2 read up to 622.3) (estimates)"
