@@ -489,9 +489,20 @@ proc clock_spine::align_gates {} {
 # weight buffer macro 2's read registers had clock slews up to 199.1 ps at TT behind it (signoff-top-06),
 # and bank 1's read gate, 288 registers west and east of its high data macro, clocked them 116 to
 # 175 ps after its clock pin, against about 95 ps for a gate of 128 registers on one side
-# (top-23-grt). A side with fewer than sram_side_min loads stays with its neighbour.
+# (top-23-grt). A side with fewer than sram_side_min loads stays with its neighbour. At 16, the
+# nine of weight buffer 2's read registers east of its macro stayed with the 119 west of it, and their
+# leaves across the macro came 617.3 to 622.3 ps at SS, the unit's latest but one (top-25-grt).
 namespace eval clock_spine {
-  variable sram_side_min 16
+  variable sram_side_min 1
+  # The clones' groups from k-means are split again until every load lies within this reach (um,
+  # x plus y) of its group's centre. The k-means seeds at quantiles of x left one register of the
+  # collector's result slot 0, 229 um east of the others, in a group of 43 at the west end, and it
+  # came at 650.1 ps, the unit's latest (top-25-grt).
+  variable gate_reach 50.0
+  # and each clone clocks at most this many loads: split at the macros, slot 0's gate kept its 256
+  # registers at the west end in one group, and a gate of 266 (bank 0's write gate) spread its
+  # registers over 28 ps at global route against 3 to 8 ps for one of 128 (top-23-grt)
+  variable gate_loads 160
 }
 
 proc clock_spine::sides_of_macros {points} {
@@ -610,7 +621,9 @@ proc clock_spine::clone_spread_gates {limit} {
       set xs [lsort -real [lmap point $members {lindex $point 0}]]
       set ys [lsort -real [lmap point $members {lindex $point 1}]]
       set span [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
-      foreach group [kmeans $members [expr {max(1, int(ceil($span / $limit)))}]] {
+      set found [kmeans $members [expr {max(1, int(ceil($span / $limit)),
+        int(ceil([llength $members] / double($clock_spine::gate_loads))))}]]
+      foreach group [within_reach $members $found $clock_spine::gate_reach] {
         lappend groups [lmap i $group {lindex $side $i}]
       }
     }
