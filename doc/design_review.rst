@@ -82,7 +82,13 @@ where that stands.
        The route repair's passes on that route made it worse (506.6 to 725.1 ps and 556.6 to 797.8 ps,
        runs/top-21-eco.rst). With the tiles' branch rows above the SRAMs (ffe3799), top-23 at global
        route reads the tiles' flops 511.9 to 576.1 ps and the unit 511.9 to 679.1 ps at SS, spread
-       167.2 ps (estimates, runs/top-23-grt.rst). Fails.
+       167.2 ps (estimates, runs/top-23-grt.rst), and routed and extracted the unit 513.1 to 704.6 ps
+       (runs/top-23-route.rst). top-25, with 20 um weight channels and gates split at their SRAMs,
+       routed and extracted before any repair: every flop 522.2 to 661.9 ps at SS, spread 139.7 ps
+       (runs/top-25-route.rst). top-26, whose tree gives every side of an SRAM and every far register
+       a clone of its own, reads 515.7 to 598.2 ps at SS (spread 82.5 ps) and 368.7 to 427.6 ps at FF
+       (58.9 ps) at global route (estimates, runs/top-26-grt.rst), not yet routed. Fails until a
+       routed top passes.
    * - B2
      - A 90 um spine left no room for the macros and the horizontal buses.
      - high

@@ -448,6 +448,12 @@ every flop of the unit             506.6 to 725.1  flat, routed and extracted, a
 the tiles' flops                   511.9 to 576.1  flat, global route, rows above the SRAMs
                                                    (top-23, estimate)
 every flop of the unit             511.9 to 679.1  flat, global route (top-23, estimate)
+every flop of the unit             513.1 to 704.6  flat, routed and extracted, before the route
+                                                   repair (top-23)
+every flop of the unit             522.2 to 661.9  flat, routed and extracted, before the route
+                                                   repair, 20 um weight channels (top-25)
+every flop of the unit             515.7 to 598.2  flat, global route, gates split at every SRAM and
+                                                   within 50 um of their loads (top-26, estimate)
 =================================  ==============  ================================================
 
 Routing moves the top's gate branches by up to 80 ps against their placement estimate, more than the
@@ -473,7 +479,12 @@ the SRAMs to the spine's centre and a binary tree of placed buffers from there t
 the centre of a group of gates no farther than 50 um from it.
 A gate whose registers spread over more than 100 um (x plus y) is cloned, one clone for each group of
 them, and from top-24 on a gate whose registers stand on both sides of an SRAM is first split at the
-macro, each side with at least 16 of them.
+macro.
+From 4c1f987 on, every side is split whatever its size, the groups are split again until each load
+lies within 50 um of its group's centre, and no clone clocks more than 160 loads.
+Each gate and clone stands at the register nearest its loads' centre, clear of the SRAM on that
+side, and the spine's gates are legalised and held (FIRM) before the tree builder, which moves no
+gate afterwards (from 56f495c, top-25).
 Bank 1's read gate had clocked 288 registers west and east of its high data macro 116 to 175 ps after
 its own clock pin, against about 95 ps for a gate of 128 registers on one side, and weight buffer 2's
 read gate reached 26 of its registers across its macro, with clock slews up to 199.1 ps at TT (top-23-grt,

@@ -75,3 +75,6 @@ top-21-eco-1d,dabke_tcu,route repair,258b4c9,-0.2964,-1.0091,-0.1543,73,253,2249
 top-23-route,dabke_tcu,route,ffe3799,0.0012,0,-0.0120,0,0,224906,,"top-23's global route routed in detail at 8 threads: 2 h 41 min 29.3 GB, 0 violations at iteration 6; flat on its own extraction SS 513.1 to 704.6 spread 191.5 (FF 180.2): west tiles 534.2 to 592.0, east 513.1 to 565.3 (clk_tiles_left_net still 142 um on M2 to M4), the top 534.5 to 704.6 (bank 1's read registers); func SS setup +1.2 hold -12.0; FF hold -33.3; not taken further"
 top-24-grt,dabke_tcu,global route,a3c86a4,-0.0410,-0.0723,-0.0028,0,,224906,,"top rebuilt from synthesis with 20 um weight channels and gates split at their SRAMs (35 clones); GRT 50 min no overflow, flow -20.4/+8.0; flat at GRT SS 511.0 to 665.9 spread 154.9 (FF 131.2): tiles 511.0 to 560.9 (within 5 ps), bank 1 read 556 to 561 (was 623 to 681), weight buffer 2 read 575.2 to 669.5 (gate legalised across its macro); func FF hold -3.2 (estimates); not routed"
 top-25-grt,dabke_tcu,global route,56f495c,-0.0270,-0.0670,-0.0008,0,,224906,,"top-24's placement with spine gates seated at a register and held FIRM; tree and GRT 58 min at 7 threads no overflow, flow -22.8/+8.0; flat at GRT SS 509.5 to 648.6 spread 139.1: tiles 509.5 to 559.2, the top 525.9 to 648.6 (collector slot 0 last_q; weight buffer 2 read up to 622.3) (estimates)"
+top-25-route,dabke_tcu,route,56f495c,-0.0483,-0.2770,-0.0003,0,0,224906,,"top-25's global route routed in detail at 12 threads: 1 h 34 min 27.4 GB, 0 violations at iteration 6; the tiles' branch on M6 and M7 throughout; flat on its own extraction SS 522.2 to 661.9 spread 139.7: west tiles 542.2 to 592.9, east 522.2 to 575.6, the top 526.6 to 661.9 (slot 0 last_q); func SS setup -48.3 (u_act_loader gate enable) hold -0.3; finished raw for signoff-top-07"
+top-26-grt,dabke_tcu,global route,4c1f987,-0.0078,-0.1429,0.0075,0,,224906,,"top-25's placement with every SRAM side a clone, clones within 50 um and at most 160 loads (53 clones); tree 7 min GRT 52 min at 3 threads no overflow, flow -10.0/+8.0; flat at GRT SS 515.7 to 598.2 spread 82.5, FF 368.7 to 427.6 spread 58.9; func SS setup -7.8 hold +7.5, FF hold -1.4 (estimates); not routed"
+signoff-top-07,dabke_tcu,signoff,4c1f987,-0.0517,-0.298,-0.0142,,0,224906,,"top-25-route as routed before repair, filled and finished with tile-15 merged; signoff run --only with 19 checks (no drc, bench, coverage, mutants, rtl, equiv, crossings, gatesim): SIGNOFF FAIL 14 passed; routing failed only on its stale pending row (0 violations, row removed); IR VDD 1.69% VSS 1.46%; lvs, power (365.4 mW) pass; slack setup -51.7 SS, hold -14.2 FF (195), TT passes; electrical 227 pins at SS (439.8 ps); clocks 37 pins over 60 ps at TT (186.7 ps, weight buffer 2 read registers east of the macro), port skew 95.6 ps (slot 0 last_q); goals errored on the throughput goal for want of the bench"

@@ -9,7 +9,7 @@ The unit peaks at 1,024 dense-equivalent MACs per cycle.
 
 ![The routed top, metal layers M2 to M6: eight tiles above and below the spine, whose horizontal buses run on M6 (pink)](runs/dabke_tcu_routed.png)
 
-The picture is the top of top-21 as its detailed route left it (two router violations, before the
+The picture is the top of top-25 as its detailed route left it (0 router violations, before the
 route repair), filled and finished with the signed-off tile of tile-15-slew merged, drawn from its GDS
 by flow/tile/plot_layout.py up to M6 (the supply straps on M7 to M9 would cover the die).
 The routed tile is in runs/tcu_tile_routed.png (run tile-15-slew, metal layers M2 to M6).
@@ -22,27 +22,26 @@ registers see the clock 181.2 ps after the pin at SS on average, and the route s
 with a 10% margin, without which the rebuilt tile had 36 pins over the limit at FF
 (runs/tile-15-slew.rst).
 
-The top was built again as top-21 (c9053ad) after its build folder was lost, with a strap of each
-supply beside every row end far from a stack (1546fed) and the spine's gates at the mean of their
-loads' clock pins.
-Its detailed route left two M6 spacings above the weight buffer's macro 1 (2 h 12 min at eight
-threads).
-The flow's route repair was then run on it (runs/top-21-eco.rst), and its first passes showed why
-the western tiles arrive late: the global route laid the tiles' western branch net on M2 to M4 over
-the SRAMs' M6 straps (207.5 of 238.8 um), which routing it again did not mend.
-The tree now runs that branch's rows 2 um above the SRAMs (ffe3799); at global route (top-23, not
-routed in detail) the western tiles then arrive within 19 ps of the eastern ones and every tile
-flop within 576.1 ps at SS (estimates, runs/top-23-grt.rst).
-Sign-off's layout checks on that route as it came (signoff-top-06, no drc and no RTL checks) pass IR
-at 1.70% VDD and 1.46% VSS against the top's 1.9% share (2.60% on VDD for top-19, signoff-top-04),
-lvs, power and eleven others, and fail on clock-pin slew (199.1 ps on ten registers of the weight
-buffer's macro 2, whose gate stands on the far side of its SRAM), setup (-26.7 ps at SS on
-``s_act_axis_tvalid``), hold (-20.0 ps at FF on 338 endpoints) and data slew (239 pins at SS).
-Flat over the unit on that route's own extraction, every flop sees the clock 517.0 to 652.3 ps after
-the port at SS (spread 135.3 ps), with the broadcast's root registers the latest and the west tiles'
-flops (up to 617.6 ps) about 50 ps after the east tiles' (runs/top-21-route.rst).
-The last top with its route repair, top-19-route, read 508.9 to 678.6 ps flat after it and failed
-setup by 85.9 ps (signoff-top-04, runs/signoff-top-04.rst).
+The top was rebuilt from its synthesis as top-24 and top-25 (a3c86a4, 56f495c) with both weight
+buffer channels 20 um wide instead of 12 um (the western one had taken every violation of the
+route repair's passes on top-21), the tiles' clock branch 2 um above the SRAMs (ffe3799), clock
+gates split at the SRAMs between their registers, and the spine's gates seated at a register and
+held before the tree builder.
+top-25's detailed route ended with 0 violations (1 h 34 min at twelve threads), and its tiles'
+branch lies on M6 and M7 throughout (runs/top-25-route.rst).
+Sign-off's layout checks on that route as it came, before any route repair (signoff-top-07, no drc
+and no RTL checks), pass routing, lvs, IR (1.69% VDD, 1.46% VSS against the top's 1.9% share),
+power and 12 others, and fail on setup (-51.7 ps at SS, 18 endpoints, into the activation loader's
+gate enable), hold (-14.2 ps at FF, 195 endpoints), data slew (227 pins at SS), clock-pin slew
+(186.7 ps at TT on nine of weight buffer 2's read registers east of their macro) and port skew
+(95.6 ps against 50 ps on one register of result slot 0), runs/signoff-top-07.rst.
+Flat over the unit on that route's own extraction, every flop sees the clock 522.2 to 661.9 ps after
+the port at SS (spread 139.7 ps); the latest are the few registers that lie far from their gate's
+other loads.
+top-26 (4c1f987) gives each of those a clone of its own: at global route every flop of the unit
+lies within 515.7 to 598.2 ps at SS (spread 82.5 ps) and 368.7 to 427.6 ps at FF (58.9 ps), with
+-7.8 ps setup at SS (estimates, runs/top-26-grt.rst); it is not yet routed in detail.
+The route repair (eco_repair.tcl, eco_route.tcl) has not run on top-25 or top-26.
 
 The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and four changes have been made since for
 reports: 29e879a (the result stream's ready off two gate enables), the tile's assertions waiting for
@@ -61,14 +60,14 @@ from its clock tree are estimates.
 | sustained throughput, K = 1,024 GEMM | at least 921.6 MACs per cycle | 933.94 (8,982 cycles) | bench workload, 238a0ac and signoff-tile-05 |
 | core clock at SS, tile | 1.0 GHz | +43.3 ps setup at SS, +2.0 ps hold at FF, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-09 (tile-15-slew), 4808f65 |
 | core clock at SS, top (tree) | 1.0 GHz | +0.9 ps after repair in the flow's view with the project's spine tree; flat -13.6 ps setup at SS, -1.0 ps hold at FF, -74.3 ps hold in shift (estimates, miss) | top-13-cts, 5005667 |
-| core clock at SS, top (global route) | 1.0 GHz | -0.1 ps setup and +8.0 ps hold after repair in the flow's view; flat -19.6 ps setup (scan_in[24] into a tile's SI pin) and +11.7 ps hold at SS, +0.8 ps hold at FF on the global routes (estimates, miss) | top-21 at global route, c9053ad |
-| core clock at SS, top (routed) | 1.0 GHz | before the route repair: -26.7 ps setup at SS (s_act_axis_tvalid, 11 endpoints), -20.0 ps hold at FF (338), -12.1 ps at TT (miss), flat -37.9 ps setup at SS and -24.0 ps hold at FF; after the route repair (top-19-route): -85.9 ps setup at SS, -37.3 ps hold at FF (miss) | signoff-top-06 on top-21-route, 14de2aa; make flat-timing on its extraction; signoff-top-04 on top-19-route, 50bd39e |
+| core clock at SS, top (global route) | 1.0 GHz | -10.0 ps setup and +8.0 ps hold after repair in the flow's view; flat -7.8 ps setup (the register port's config gate enables) and +7.5 ps hold at SS, -1.4 ps hold at FF on the global routes (estimates, miss) | top-26 at global route, 4c1f987 |
+| core clock at SS, top (routed) | 1.0 GHz | before the route repair: -51.7 ps setup at SS (s_act_axis_tvalid into the activation loader's gate enable, 18 endpoints), -14.2 ps hold at FF (195), TT passes (miss), flat -48.3 ps setup at SS and -14.2 ps hold at FF; after the route repair (top-19-route): -85.9 ps setup at SS, -37.3 ps hold at FF (miss) | signoff-top-07 on top-25-route, 56f495c's layout; make flat-timing on its extraction; signoff-top-04 on top-19-route, 50bd39e |
 | tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | signoff-tile-09 (tile-15-slew), 4808f65; make tile-floorplan-check on tile-13-rebuild |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-18 tree |
-| clock insertion delay | at most 600 ps | tile alone 181.2 ps mean at SS after its pin (signoff-tile-09); the whole unit 517.0 to 652.3 ps flat at SS on top-21's route before repair, the tiles' flops 517.0 to 617.6 ps and the top's own 520.5 to 652.3 ps (miss); top-23 at global route with the tiles' branch above the SRAMs: tiles 511.9 to 576.1 ps, the unit 511.9 to 679.1 ps (estimates, miss); the route repair's passes on top-21 506.6 to 725.1 and 556.6 to 797.8 ps (not kept); 508.9 to 678.6 ps on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, top-23 at global route, ffe3799 (runs/top-23-grt.rst), top-21-eco, 258b4c9, and top-19-route, 91c4217 |
-| clock skew | within 100 ps | tile alone 40.3 ps (signoff-tile-09); the whole unit 135.3 ps at SS and 123.3 ps at FF flat on top-21's route before repair (miss); 167.2 ps at SS on top-23 at global route (estimate, miss); 169.8 ps at SS on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-21-route, c9053ad, and on top-19-route, 91c4217 |
+| clock insertion delay | at most 600 ps | tile alone 181.2 ps mean at SS after its pin (signoff-tile-09); the whole unit 522.2 to 661.9 ps flat at SS on top-25's route before repair, the tiles' flops 522.2 to 592.9 ps and the top's own 526.6 to 661.9 ps (miss); top-26 at global route 515.7 to 598.2 ps (estimates, met at global route only); 508.9 to 678.6 ps on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-25-route, 56f495c (runs/top-25-route.rst), top-26 at global route, 4c1f987 (runs/top-26-grt.rst), and top-19-route, 91c4217 |
+| clock skew | within 100 ps | tile alone 40.3 ps (signoff-tile-09); the whole unit 139.7 ps at SS and 115.2 ps at FF flat on top-25's route before repair (miss); 82.5 ps at SS and 58.9 ps at FF on top-26 at global route (estimates, met at global route only); 169.8 ps at SS on top-19-route after its repair (miss) | signoff-tile-09; make flat-clock on top-25-route, 56f495c, top-26 at global route, 4c1f987, and top-19-route, 91c4217 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 8.1% (finished) | make slvt-share on tile-13-rebuild and top-19-route |
-| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.47% (VDD), 0.45% (VSS); top 1.70% (VDD), 1.46% (VSS) on top-21's route before repair, estimates on the SRAMs' typical views; the sum per rail 2.17% and 1.91% | signoff-tile-09, 4808f65; signoff-top-06 on top-21-route, 14de2aa |
+| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.47% (VDD), 0.45% (VSS); top 1.69% (VDD), 1.46% (VSS) on top-25's route before repair, estimates on the SRAMs' typical views; the sum per rail 2.16% and 1.91% | signoff-tile-09, 4808f65; signoff-top-07 on top-25-route, 56f495c |
 | idle standard-cell power | at most 15% of full load | 8.1% (27.38 of 336.20 mW at TT) on the finished netlist of top-19-route with tile-13-rebuild | make power-ratios, power-01, 91c4217 |
 | two of eight tiles busy | at most 40% of full load | 35.0% (117.61 mW) on the same netlists | make power-ratios, power-01, 91c4217 |
 | tile power, workload | none | 30.8 mW at TT | signoff-tile-09, 4808f65 |
@@ -87,8 +86,8 @@ The tile is signed off: SIGNOFF PASS in signoff-tile-09 at its 153.90 x 102.60 u
 clock-pin slew 53.4 ps at TT against 60 ps, hold +2.0 ps at FF).
 The top's latest full sign-off (runs/signoff-top-04.rst, on top-19-route after its route repair)
 passes drc, lvs, clocks and 17 other checks, and is open on slack, electrical and routing.
-Sign-off's layout checks on top-21 before its route repair (runs/signoff-top-06.rst) pass IR, lvs
-and power, and fail on clock-pin slew, slack and data slew.
+Sign-off's layout checks on top-25 before its route repair (runs/signoff-top-07.rst) pass routing,
+IR, lvs and power, and fail on slack, data slew, clock-pin slew and port skew.
 The open items are listed in signoff/pending.
 
 ## Tools
