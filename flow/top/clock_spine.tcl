@@ -505,22 +505,29 @@ namespace eval clock_spine {
   variable gate_loads 160
 }
 
-proc clock_spine::sides_of_macros {points} {
-  variable sram_side_min
+# every SRAM's outline in um: left, bottom, right, top
+proc clock_spine::sram_boxes {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[string match fakeram* [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+  }
+  return $boxes
+}
+
+proc clock_spine::sides_of_macros {points} {
+  variable sram_side_min
   set xs [lsort -real [lmap point $points {lindex $point 0}]]
   set ys [lsort -real [lmap point $points {lindex $point 1}]]
   set cuts {}
-  foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set x_low [expr {[$box xMin] / double($dbu)}]
-    set x_high [expr {[$box xMax] / double($dbu)}]
+  foreach box [sram_boxes] {
+    lassign $box x_low y_low x_high y_high
     if {[lindex $xs 0] < $x_low && [lindex $xs end] > $x_high
-        && [lindex $ys 0] < [$box yMax] / double($dbu) && [lindex $ys end] > [$box yMin] / double($dbu)} {
+        && [lindex $ys 0] < $y_high && [lindex $ys end] > $y_low} {
       lappend cuts [expr {($x_low + $x_high) / 2}]
     }
   }
@@ -573,18 +580,10 @@ proc clock_spine::seat_of {loads points width} {
   if {$best ne ""} {
     lassign $best x y
   }
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set reach [expr {$width / 2.0 + 0.5}]
-  foreach inst [$block getInsts] {
-    if {![string match fakeram* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set box [$inst getBBox]
-    set left [expr {[$box xMin] / double($dbu)}]
-    set right [expr {[$box xMax] / double($dbu)}]
-    if {$y < [$box yMin] / double($dbu) || $y > [$box yMax] / double($dbu)
-        || $x < $left - $reach || $x > $right + $reach} {
+  foreach box [sram_boxes] {
+    lassign $box left bottom right top
+    if {$y < $bottom || $y > $top || $x < $left - $reach || $x > $right + $reach} {
       continue
     }
     set x [expr {$x < ($left + $right) / 2 ? $left - $reach : $right + $reach}]
