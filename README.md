@@ -30,8 +30,9 @@ held before the tree builder.
 top-25's detailed route ended with 0 violations (1 h 34 min at twelve threads), and its tiles'
 branch lies on M6 and M7 throughout (runs/top-25-route.rst).
 Sign-off's layout checks on that route as it came, before any route repair (signoff-top-07, no drc
-and no RTL checks), pass routing, lvs, IR (1.69% VDD, 1.46% VSS against the top's 1.9% share),
-power and 12 others, and fail on setup (-51.7 ps at SS, 18 endpoints, into the activation loader's
+and no RTL checks), pass lvs, IR (1.69% VDD, 1.46% VSS against the top's 1.9% share), power and
+11 others, find the route clean (routing failed only on its stale pending row, now removed), and
+fail on setup (-51.7 ps at SS, 18 endpoints, into the activation loader's
 gate enable), hold (-14.2 ps at FF, 195 endpoints), data slew (227 pins at SS), clock-pin slew
 (186.7 ps at TT on nine of weight buffer 2's read registers east of their macro) and port skew
 (95.6 ps against 50 ps on one register of result slot 0), runs/signoff-top-07.rst.
@@ -86,8 +87,8 @@ The tile is signed off: SIGNOFF PASS in signoff-tile-09 at its 153.90 x 102.60 u
 clock-pin slew 53.4 ps at TT against 60 ps, hold +2.0 ps at FF).
 The top's latest full sign-off (runs/signoff-top-04.rst, on top-19-route after its route repair)
 passes drc, lvs, clocks and 17 other checks, and is open on slack, electrical and routing.
-Sign-off's layout checks on top-25 before its route repair (runs/signoff-top-07.rst) pass routing,
-IR, lvs and power, and fail on slack, data slew, clock-pin slew and port skew.
+Sign-off's layout checks on top-25 before its route repair (runs/signoff-top-07.rst) pass IR, lvs
+and power, find the route clean, and fail on slack, data slew, clock-pin slew and port skew.
 The open items are listed in signoff/pending.
 
 ## Tools
