@@ -29,6 +29,9 @@ FLAT_MODES=func``, netlist written from ``5_2_route_raw.odb`` without physical c
   the top's own flops         534.5 to 704.6 ps       526.6 to 661.9 ps
   every flop (SS)             513.1 to 704.6, 191.5   522.2 to 661.9, 139.7
   func SS setup / hold        +1.2 / -12.0 ps         -48.3 / -0.3 ps
+  func FF setup / hold        +150.0 / -33.3 ps       +117.7 / -14.2 ps
+  shift SS setup / hold       (not run)               +121.1 / +1.1 ps
+  shift FF hold               (not run)               -14.2 ps (1.146 ns in all)
 
 The latest flops are the ones that top-26's tree (4c1f987) gives clones of their own: result slot
 0's ``last_q`` (661.9 ps, 229 um from the rest of its clone), bank 0's BIST pattern registers
