@@ -403,6 +403,10 @@ The collector's result slots are gated by the beats written into them, because `
 arrives too late for a gate's enable.
 Every gate's enable is ORed with its domain's reset, so gated registers receive their synchronous
 reset.
+A tile's root gate takes the reset from the tile's two spine registers instead, so that it opens on
+the edge on which the tile's input register takes the reset and never earlier.
+A disabled tile opened any earlier would run from its frozen state and take its column's rows before
+its reset acts.
 Two gates clock registers without a reset, and their enables leave the reset out: the request fields
 of the register port front end, and the core's read data register, which must hold an acknowledged
 read through a core reset.
@@ -642,8 +646,9 @@ counts the edges that each instance passes, and finds each gate by its instance 
 rule                                                   gates                                            checked
 =====================================================  ===============================================  ==============================
 open on every edge on which its registers are reset    every ``clk`` gate of the top (edges e+3 to      every ``rst_n`` of every run
-(``rst_n`` sampled low on edges e to f)                f+3) and of the tiles (e+5 to f+5), except the
-                                                       core's read data register
+(``rst_n`` sampled low on edges e to f)                f+3) but the tiles' root gates (e+4 to f+5)
+                                                       and the core's read data register, and every
+                                                       gate of the tiles (e+5 to f+5)
 closed while the unit is idle                          every gate                                       after each case and BIST, and
                                                                                                         at the end of every run
 one edge for each row that enters the stage            L1 to L7 and A1 to A5 of every lane, none in a   every case and the workload

@@ -48,18 +48,19 @@ module dabke_tcu (
 
   // unit reset registers
   // Each unit takes the core reset one cycle after the synchronizer from a register of its own, placed
-  // with the unit, so that no single flop drives the reset across the spine. The registers are kept
-  // apart because synthesis would merge equal registers into one.
-  (* keep *) logic regs_reset_n;
-  (* keep *) logic bist_reset_n;
-  (* keep *) logic sequencer_reset_n;
-  (* keep *) logic act_loader_reset_n;
-  (* keep *) logic wgt_loader_reset_n;
-  (* keep *) logic wgt_buffer_reset_n;
-  (* keep *) logic broadcast_reset_n;
-  (* keep *) logic collector_reset_n;
-  (* keep *) logic [1:0] bank_reset_n;
+  // with the unit, so that no single flop drives the reset across the spine. The attribute stands on
+  // the process, since synthesis merges equal registers and a kept wire only keeps its name.
+  logic regs_reset_n;
+  logic bist_reset_n;
+  logic sequencer_reset_n;
+  logic act_loader_reset_n;
+  logic wgt_loader_reset_n;
+  logic wgt_buffer_reset_n;
+  logic broadcast_reset_n;
+  logic collector_reset_n;
+  logic [1:0] bank_reset_n;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     regs_reset_n <= core_reset_n;
     bist_reset_n <= core_reset_n;
@@ -416,6 +417,7 @@ module dabke_tcu (
   logic       tile_reset_root_q;
   logic [3:0] column_reset;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     tile_reset_root_q <= core_reset_n;
   end
@@ -438,10 +440,11 @@ module dabke_tcu (
     logic gate_enable_q;
     logic tile_clk;
 
-    // The registered enable lags by one cycle, and its reset terms still open the gate for the edge on
-    // which the tile's own reset register sees the release.
+    // The reset terms open the gate for the edge on which the tile's reset register takes the column's
+    // reset, and keep it open for the edge on which it takes the release. Opened any earlier, a
+    // disabled tile would run from its frozen state and take the column's rows before its reset acts.
     always_ff @(posedge clk) begin
-      gate_enable_q <= (run_active & run_tile_enable[t]) | !core_reset_n | !tile_reset_root_q | !column_reset[t / 2];
+      gate_enable_q <= (run_active & run_tile_enable[t]) | !tile_reset_root_q | !column_reset[t / 2];
     end
 
     tcu_clock_gate u_gate (
