@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
-set_case_analysis 0 [get_ports test_mode] ;# reset synchronizers in use, clock gates follow their enables
+set_case_analysis 0 [get_ports test_mode] ;# reset synchronizers in use
 # The flow sets SCAN_ENABLE_FREE and leaves scan_en free, so that hold is also repaired on the shift paths.
 if {![info exists ::env(SCAN_ENABLE_FREE)]} {
   set_case_analysis 0 [get_ports scan_en] ;# shift off

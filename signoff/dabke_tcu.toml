@@ -66,7 +66,7 @@ reason = "reg_rst_n is asynchronous and enters only the register port's two-stag
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["collector_reset_n"]
+from = ["regs_reset_n"]
 to = ["u_regs.u_front.u_core_reset_sync.stage1"]
 reason = "the core's reset, from its unit register, is synchronized into reg_clk so that the register port ignores an acknowledge while the core is in reset"
 
