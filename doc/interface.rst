@@ -36,7 +36,7 @@ port                       dir  width  function
 ``m_res_axis_tvalid``      out  1
 ``m_res_axis_tready``      in   1
 ``scan_en``                in   1      scan shift enable
-``test_mode``              in   1      opens clock gates, bypasses reset synchronizers
+``test_mode``              in   1      bypasses reset synchronizers
 ``scan_in``                in   40     scan chain inputs
 ``scan_out``               out  40     scan chain outputs
 =========================  ===  =====  ======================================================
@@ -44,6 +44,8 @@ port                       dir  width  function
 The three streams are AXI4-Stream in the ``clk`` domain.
 A beat is transferred on a rising edge of ``clk`` at which TVALID and TREADY are both high.
 In ``func`` mode ``scan_en`` and ``test_mode`` must be 0.
+The stream handshake outputs and ``reg_ack`` are undefined at power-up until the resets reach them
+(:doc:`integration`, Resets).
 
 Register port
 -------------
@@ -55,12 +57,18 @@ The unit performs the access in the core domain and raises ``reg_ack`` with ``re
 The host lowers ``reg_req``, and the unit then lowers ``reg_ack``.
 The host may raise ``reg_req`` again once ``reg_ack`` is low.
 A write returns zero on ``reg_rdata``.
-An access takes about 4 ``reg_clk`` cycles from request to acknowledge.
+
+Outside a reset, ``reg_ack`` rises on the third ``reg_clk`` edge after the one that starts the access
+(with ``clk`` at 1.0 GHz).
+An access starts on the first edge that samples ``reg_req`` high, but not before the fourth edge after
+the one on which the previous ``reg_ack`` rose, so ``reg_ack`` rises 3 to 5 edges after the edge that
+first samples ``reg_req`` high.
 
 Registers
 ~~~~~~~~~
 
 Addresses not listed read as zero, and writes to them are ignored.
+Bits not listed in a register's table read as zero.
 
 =======  =============  ======  ============  ==================================================
 addr     name           access  reset         content
@@ -83,7 +91,6 @@ bits       field                meaning
 ``23:16``  ``TILE_ENABLE``      bit t enables tile t
 =========  ===================  ==========================================
 
-Other bits read as zero.
 A write to ``CONFIG`` empties the weight image and both activation banks and restarts both loaders,
 so a partly received image or group is discarded.
 
@@ -102,8 +109,12 @@ bit   field           meaning
 bit   field            meaning
 ====  ===============  ==============================================================
 0     ``ARMED``        a run is armed and waits for its image or first bank
-1     ``BUSY``         a run has started its first slot and has not ended
-2     ``IMAGE_READY``  a complete weight image is loaded
+1     ``BUSY``         a run has started its first slot (clears on the ``clk`` edge
+                       after the one that transfers the run's last result beat)
+2     ``IMAGE_READY``  a complete weight image is loaded (clears on the second edge
+                       after the one that transfers the last result beat of the run
+                       that uses it, and on the edge after one that writes ``CONFIG``
+                       or performs ``BIST_START``)
 3     ``BANK0_FULL``   activation bank 0 holds a complete group
 4     ``BANK1_FULL``   activation bank 1 holds a complete group
 5     ``BIST_BUSY``    BIST is running
@@ -145,9 +156,9 @@ An image is the beats on ``s_wgt_axis`` up to and including the one with TLAST.
 An image of ``21 x K_BLOCKS`` beats (the ``CONFIG`` value at its TLAST) sets ``IMAGE_READY``.
 Any other length sets ``IMAGE_LENGTH`` and leaves the image empty.
 Beats after the 672nd of an image are taken and dropped.
-``s_wgt_axis_tready`` is low while ``IMAGE_READY`` is set, while BIST runs and during a reset.
-``IMAGE_READY`` clears at the end of the run that uses the image, at ``BIST_START`` and on a
-``CONFIG`` write.
+``s_wgt_axis_tready`` is low while ``IMAGE_READY`` or ``BIST_BUSY`` is set and on the edge after it
+clears, on the two ``clk`` edges after one that takes a TLAST, on the second edge after one that
+writes ``CONFIG`` or performs ``BIST_START``, and during a reset, and is high otherwise.
 
 Activation groups
 ~~~~~~~~~~~~~~~~~
@@ -158,7 +169,10 @@ A group of ``8 x K_BLOCKS`` beats makes its bank full.
 Any other length sets ``GROUP_LENGTH`` and leaves the bank empty, and the next group goes to the same
 bank.
 Beats after the 256th of a group are taken and dropped.
-``s_act_axis_tready`` is low while the next bank is full, while BIST runs and during a reset.
+``s_act_axis_tready`` is low while the next bank is full, except on the edge that ends the sequencer's
+last read of it, while ``BIST_BUSY`` is set and on the edge after it clears, on the two ``clk`` edges
+after one that takes a TLAST, on the second edge after one that writes ``CONFIG`` or performs
+``BIST_START``, and during a reset, and is high otherwise.
 
 Results
 ~~~~~~~
@@ -169,10 +183,15 @@ Backpressure on ``m_res_axis_tready`` stalls the broadcast through the capture b
 credit and never drops or repeats a beat.
 
 When a run is armed with its first bank already full and ``m_res_axis_tready`` is held high, the
-first result beat is transferred exactly 35 ``clk`` edges after the edge that takes the last beat of
-the weight image.
-The 35 edges are the 8-cycle preload of the first block, the broadcast, the lane pipeline (L1 to L7
-and A1 to A5) and the registers of the result path.
+first result beat is transferred 34 + 8 x (K_BLOCKS - 1) to 39 + 8 x (K_BLOCKS - 1) ``clk`` edges
+after the edge that takes the last beat of the weight image, depending on the tile mask and on the
+phase of the capture buffers' grants.
+Every enabled tile writes its row-0 holding register 29 + 8 x (K_BLOCKS - 1) edges after that edge.
+Each then waits up to two cycles (tiles 0 to 3) or four (tiles 4 to 7) for its registered
+``res_ready`` before it sends row 0, and the beats of tiles 4 to 7 pass one more register.
+The first beat waits for every enabled tile, so with tiles 0 to 3 alone the range is 34 to 36 edges
+plus 8 x (K_BLOCKS - 1).
+With no tile enabled the first beat comes 14 + 8 x (K_BLOCKS - 1) edges after the last weight beat.
 
 Colliding requests
 ------------------
@@ -202,9 +221,11 @@ stream beat on the edge on which a reset is seen    see the port masks in :doc:`
 
 A write to ``ERROR`` clears only the bits written as 1, and an error raised in the same cycle stays set.
 
-The core reset reaches the register port front end through a two-stage synchronizer in ``reg_clk``.
-An access that the core performed before ``rst_n`` fell can therefore still be acknowledged up to two
-``reg_clk`` edges (about 12 ns) after ``rst_n`` falls, and it is not performed again.
+The core reset reaches the register port front end through a two-stage synchronizer in ``reg_clk``,
+from the reset register of ``tcu_regs``, which falls on the third ``clk`` edge after ``rst_n`` falls
+at the latest.
+An access that the core performed before that register fell can therefore still be acknowledged up
+to the third ``reg_clk`` edge (at most 13 ns) after ``rst_n`` falls, and it is not performed again.
 A read of ``ERROR`` in the cycle of a new error returns the value before that error.
 
 Tile ports
