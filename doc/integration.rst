@@ -365,7 +365,7 @@ addr     register       bits    use
    A ``BIST_START`` while a run is armed or busy, or BIST runs, is refused and sets
    ``COMMAND_REFUSED``.
 3. Poll ``STATUS`` until ``BIST_DONE`` is set.
-   BIST takes 5,125 ``clk`` cycles, and ``BIST_DONE`` and ``BIST_PASS`` clear when it starts.
+   ``BIST_DONE`` and ``BIST_PASS`` clear when BIST starts, and :doc:`spec` (BIST) gives its length.
 4. ``BIST_PASS`` set means no macro failed.
    Otherwise ``BIST_FAIL`` gives the failing macros.
 5. Load a new weight image and activation groups before the next ``START``.
@@ -373,11 +373,9 @@ addr     register       bits    use
 While BIST runs, ``s_act_axis_tready`` and ``s_wgt_axis_tready`` are low.
 BIST leaves every macro at zero and the weight image and both banks empty, and the loaders start
 again from bank 0.
-The testbench's ``bist`` run passed in sign-off's netlist simulation (gatesim, 20 of 20 runs) on the
-final netlist of top-15-route (signoff-top-03).
-``make bist-gate`` starts BIST from the register port on the routed netlist of top-18-route, the
-first layout with the BIST compare registers, and passes (done 5,145 cycles after the start), and a
-stuck bit planted in any one macro's model is reported in that macro alone (bist-gate-01).
+The testbench's ``bist`` run is part of sign-off's netlist simulation, and ``make bist-gate`` runs
+BIST from the register port on the top's final netlist, clean and with a stuck bit planted in one
+macro's model, which must be reported in that macro alone.
 
 Power
 -----

@@ -367,8 +367,12 @@ a mismatch sets the macro's bit in ``BIST_FAIL``.
 BIST issues the compare enable and the expected pattern in c+1.
 Every weight buffer and activation bank registers its own copy of them beside its macros, so the spine
 wires from BIST end on flops and no compare is fed across the spine.
-BIST takes 5,125 cycles with its start and end.
-At the end ``BIST_DONE`` is set and ``BIST_PASS`` is set if no bit of ``BIST_FAIL`` is.
+``BIST_DONE`` is set 5,125 ``clk`` edges after the edge that performs ``BIST_START``, and
+``BIST_PASS`` with it if no bit of ``BIST_FAIL`` is set.
+They are one edge for the start, 5,120 for the operations of both passes, and four for the last
+read, its compare and the status.
+``s_act_axis_tready`` and ``s_wgt_axis_tready`` are low on 5,125 consecutive edges, from the second
+edge after the one that performs ``BIST_START`` to the edge after ``BIST_DONE`` is set.
 BIST leaves every macro at zero, and the weight image and both banks empty.
 
 Clocks

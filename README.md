@@ -88,7 +88,7 @@ from its clock tree are estimates.
 | tile power, workload | none | 30.8 mW at TT | signoff-tile-09, 4808f65 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and top-19-route |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
-| BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, done 5,145 cycles after the start) on the final netlist of top-19-route, and a stuck bit in macro 7 reported in that macro alone (each of the twelve in turn on top-18-route) | make bist-gate on top-19-route; bist-gate-01, 92e6595 |
+| BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, BIST_DONE read 5,145 clk cycles after the acknowledge of the BIST_START write) on the final netlist of top-19-route, and a stuck bit in macro 7 reported in that macro alone (each of the twelve in turn on top-18-route) | make bist-gate on top-19-route; bist-gate-01, 92e6595 |
 | scan | chains of at most 2,500 flops | tile 4 x 2,341/2,342, top 7 x 1,905/1,906 and 64; 9,366 of 9,366 tile flops and 88,353 of 88,353 unit flops shifted through | make scan-shift-tile on tile-15-slew (a9a729f) and tile-13-rebuild; scan-shift-top on top-19-route |
 | no control output unknown after reset | every control output | met at both levels: the top's RTL, the routed tile netlist with its scan chains, and the top with that netlist in all eight tiles (`scan_out` held at 0 outside shift) | make four-state on tile-13-rebuild, f4ddc6b |
 | tile cells | 26,000 planned, 52,000 ceiling, 1.5 x after synthesis | 56,696 after synthesis, 58,705 routed without taps and fill | signoff-tile-05 (tile-10) |
