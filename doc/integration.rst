@@ -4,9 +4,9 @@ Dabke-TCU integration
 ``dabke_tcu`` is a 2:4-sparse FP8 tensor unit for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 It multiplies blocks of 32 E4M3 activations by compressed 2:4 weight blocks, applies both E8M0 block
 scales and returns FP32 rows, with a peak of 1,024 dense-equivalent MACs per cycle.
-It is a hardened block of 670.68 x 335.34 um (224,906 um2, top-18-route and top-19-route) that holds eight hardened
-tiles ``tcu_tile`` of 153.90 x 102.60 um (15,790 um2, tile-13-rebuild) and twelve SRAM macros, with
-every signal port on its west edge.
+It is a hardened block of 670.68 x 335.34 um (224,906 um2, top-27-route) that holds eight hardened
+tiles ``tcu_tile`` of 153.90 x 102.60 um (15,790 um2, tile-15-slew) and twelve SRAM macros, with every
+signal port on its west edge.
 
 The function of each port and register is specified in :doc:`interface`, and the floorplan and
 clocking in :doc:`spec`.
@@ -14,15 +14,8 @@ clocking in :doc:`spec`.
 Status
 ------
 
-The design is not signed off at the top level.
-The tile has SIGNOFF PASS in signoff-tile-09 (on tile-15-slew), but the top has no SIGNOFF PASS
-yet.
-The last sign-off of the top (signoff-top-03, on top-15-route) failed drc and left slack, clocks,
-electrical, routing and lvs open.
-The latest top, top-19-route, was routed and repaired on its routed database with one router
-violation left, and it has not been signed off.
-The hand-off views were last written from tile-12 and top-15-route (handoff-01), and they must be
-written again once a top passes sign-off.
+The state of sign-off at each level, the runs behind it and the state of the hand-off views are kept
+in the README (Targets), and the open items in signoff/pending.
 
 Outline and layers
 ------------------
@@ -33,8 +26,8 @@ facing the spine, which holds the SRAMs and the shared logic.
 ==========================  ==================================================================
 item                        value
 ==========================  ==================================================================
-die of ``dabke_tcu``        670.68 x 335.34 um, 2:1, spine 130.14 um (top-19-route)
-die of ``tcu_tile``         153.90 x 102.60 um, 1.5:1 (tile-13-rebuild)
+die of ``dabke_tcu``        670.68 x 335.34 um, 2:1, spine 130.14 um (top-27-route)
+die of ``tcu_tile``         153.90 x 102.60 um, 1.5:1 (tile-15-slew)
 signal routing              M2 to M7 at the top, M2 to M6 in the tile
 supply only                 M8 and M9
 top signal ports            946, on the west edge within the spine, on M4 and M6
@@ -138,34 +131,24 @@ to.
 The top delays its own flops to the tiles' mean arrival, so the registers on both sides of a tile
 boundary see no skew of note.
 
-The latest flat figures, with the routed top's extraction and the tiles of signoff-tile-07, are these:
+The latest flat figures, with the tile of signoff-tile-09, are these:
 
 =======================================  ======================  ======================  ===============
 figure                                   SS                      FF                      run
 =======================================  ======================  ======================  ===============
-every flop of the unit, finished         508.9 to 678.6 ps       not measured            top-19-route
-spread, finished                         169.8 ps                not measured            top-19-route
-the tiles' flops, finished               538.4 to 585.5 ps       not measured            top-19-route
-every flop of the unit, routed           484.4 to 659.1 ps       not measured            top-19-route
-mean arrival, routed                     555.2 ps                not measured            top-19-route
-spread, routed                           174.6 ps                not measured            top-19-route
-the tiles' flops, routed                 530.6 to 583.4 ps       not measured            top-19-route
-every flop at global route (estimate)    509.1 to 632.3 ps       362.6 to 467.0 ps       top-19-route
-mean at global route (estimate)          537.3 ps                388.7 ps                top-19-route
-spread at global route (estimate)        123.3 ps                104.4 ps                top-19-route
-port to the tiles' pins, routed          363.0 to 387.7 ps       not measured            top-19-route
-tile pin to its registers, slow view     146.8 to 196.4 ps       not measured            tile-13-rebuild
-tile port register skew                  10.7 ps                 not measured            signoff-tile-07
+every flop of the unit, routed           488.7 to 565.5 ps       351.8 to 405.7 ps       top-27-route
+spread, routed                           76.7 ps                 53.9 ps                 top-27-route
+the tiles' flops, routed                 488.7 to 549.0 ps       not measured            top-27-route
+the top's own flops, routed              494.0 to 565.5 ps       not measured            top-27-route
+every flop at global route (estimate)    513.1 to 588.7 ps       365.6 to 418.9 ps       top-27-grt
+spread at global route (estimate)        75.5 ps                 53.3 ps                 top-27-grt
+tile pin to its registers, mean          181.2 ps                130.0 ps                signoff-tile-09
+tile port register skew                  18.4 ps                 not measured            signoff-tile-09
 =======================================  ======================  ======================  ===============
 
-The routed figures are from the top's extraction before its route repair, the finished ones after
-it.
-The tiles' flops meet the 600 ps limit, but the top's own branches do not: the broadcast root gate's
-first clone is the latest (659.1 ps) and the reset synchronizers the earliest (484.4 ps), so the unit
-misses both the insertion and the spread limits.
-The route repair aligned those branches to the tiles' registers on the routed database, but they
-moved further than its view predicted (the broadcast root 50 ps early, the weight buffer's macro-2
-read branch 100 ps late).
+The routed figures are from the top's own extraction before its route repair.
+Every flop lies inside the window at both corners, the tiles' within 15.5 ps of each other, and the
+latest are bank 0's data registers.
 
 The ``clk`` port and ``rst_n`` share one band of the west edge, between the weight stream above and
 the activation stream below.
@@ -194,6 +177,10 @@ reset          domain       minimum length                                clears
 
 When ``rst_n`` is sampled low at edge e, stream transfers still complete on edges up to e+1 and none
 completes from e+2 on until the logic behind the port raises its ready or valid after the reset.
+The synchronizers and the unit reset registers have no asynchronous clear, so at power-up, with both
+resets low, ``s_act_axis_tready``, ``s_wgt_axis_tready`` and ``m_res_axis_tvalid`` are undefined up to
+edge e+1, e being the first ``clk`` edge, and ``reg_ack`` up to the second ``reg_clk`` edge.
+The fabric takes and offers no beat, and the host raises no ``reg_req``, until then.
 A register access that arrives during ``rst_n`` is held and performed once after it.
 A write whose acknowledge is lost to ``reg_rst_n`` may have been performed.
 In ``shift`` ``test_mode`` bypasses both synchronizers, so the reset ports drive the resets directly
@@ -221,21 +208,15 @@ The levels share 2.4% of the supply at the workload's power (3% at 1.25 times).
 level          limit  VDD             VSS             run
 =============  =====  ==============  ==============  =============================================
 ``tcu_tile``   0.5%   0.47%           0.45%           signoff-tile-09, on tile-15-slew
-``dabke_tcu``  1.9%   1.67%           1.75%           signoff-top-03, on top-15-route (estimates)
-``dabke_tcu``  1.9%   1.69%           1.75%           top-17-pdn, the current grid in a scratch
-                                                      session with sign-off's inputs (estimates)
-``dabke_tcu``  1.9%   2.60%           1.63%           pir-top19, on the finished top-19-route
-                                                      (estimates)
-``dabke_tcu``  1.9%   1.70%           1.46%           signoff-top-06, on top-21-route before its
-                                                      route repair, with the row-end straps
-                                                      (estimates)
+``dabke_tcu``  1.9%   1.69%           1.46%           signoff-top-07, on top-25-route before its
+                                                      route repair (estimates)
 =============  =====  ==============  ==============  =============================================
 
 The top's figures rest on the SRAMs' typical-only view and on the SRAM powers that its sign-off
 configuration sets (5 mW for each 256x128 macro and 2 mW for each 256x32).
 top-19-route dropped 2.60% on VDD at two row ends beside macros, fed from one end over up to 9.4 um
-of rail; from top-21 on, a strap of each supply stands about 1 um inside every row end whose last
-stack of that net lies over 2.7 um away (doc/spec.rst, Power grid).
+of rail (pir-top19), so from top-21 on a strap of each supply stands about 1 um inside every row end
+whose last stack of that net lies over 2.7 um away (doc/spec.rst, Power grid).
 
 Hand-off views
 --------------
@@ -297,12 +278,10 @@ The written constraints name each port's reference pin, chosen with SS and FF lo
 no longer need sign-off's helper.
 They can therefore name other reference registers than sign-off, which picks one at each corner.
 
-In handoff-01 all 16 read-backs passed on the views of tile-12 and top-15-route.
-The top's abstract and each of its timing views held 948 pins, its views 1,532 arc sets, and its
-netlist 48,372 cells with 8 tiles and 12 SRAMs.
+The top's abstract and each of its timing views hold 948 pins and 1,572 arc sets, and its netlist
+53,409 cells with 8 tiles and 12 SRAMs (handoff-02, on top-19-route).
 No integrating flow has used the views, and they have not been compared against flat timing of the
 unit.
-The views of tile-13-rebuild and of a top after top-15-route have not been written.
 
 Tile abstract
 ~~~~~~~~~~~~~
@@ -311,7 +290,8 @@ The tile's views are written in the same way.
 Every tile port is registered next to its pin, and its ports have 600 ps of input and output delay in
 ``func`` and 4,000 ps in ``shift``, with a minimum of 0, counted from the tile's mean clock arrival.
 A tile blocks M1 to M6 over its outline, so the top crosses it on M7 to M9 only.
-In handoff-01 the abstract and each timing view of tile-12 held 511 pins and its views 884 arc sets.
+The abstract and each timing view of tile-15-slew hold 511 pins, and its views 888 arc sets
+(handoff-03).
 
 Scan
 ----
@@ -324,15 +304,14 @@ Every ``scan_out`` bit is gated by ``scan_en`` and reads 0 outside shift.
 ================  =========================  ===========  ====================================
 scan bits         chain                      clock        length
 ================  =========================  ===========  ====================================
-4t + k (0 to 31)  chain k of tile t          ``clk``      about 2,341 flops, 9,366 a tile
-                                                          (tile-08-cts)
+4t + k (0 to 31)  chain k of tile t          ``clk``      2,341 or 2,342 flops, 9,366 a tile
+                                                          (tile-15-slew)
 32 to 38          the top's own chains       ``clk``      about 1,904 flops each (top-03-place)
 39                the top's register port    ``reg_clk``  64 flops (top-03-place)
 ================  =========================  ===========  ====================================
 
-``make scan-shift-top`` shifted all 88,331 scan flops of top-13-cts through their chains.
-The chains of top-18-route, the first layout with the BIST compare registers (24 flops added and
-two removed), have not been measured yet, and no scan shift has run on that layout.
+``make scan-shift-tile`` and ``make scan-shift-top`` shift every scan flop of the tile and of the
+unit through its chain.
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and hold ``rst_n`` and ``reg_rst_n`` high.
 Run ``clk`` and ``reg_clk`` at 100 MHz, which the shift constraints time (the project's shift
@@ -392,9 +371,9 @@ workload               standard cells of the unit   SRAMs (estimate)  of full lo
 full load              336.20 mW                    34.30 mW                        power-01
 idle                   27.38 mW                     1.55 mW           8.1%          power-01
 two tiles busy         117.61 mW                    33.92 mW          35.0%         power-01
-sign-off workload      392.456 mW, whole unit                                       signoff-top-03
+sign-off workload      365.4 mW, whole unit                                         signoff-top-07
                        (estimate)
-sign-off workload      30.8 mW, one tile                                            signoff-tile-07
+sign-off workload      30.8 mW, one tile                                            signoff-tile-09
 =====================  ===========================  ================  ============  ====================
 
 The three workloads of power-01 were measured by ``make power-ratios`` on the finished netlist and
@@ -402,38 +381,7 @@ extraction of top-19-route with the tile of tile-13-rebuild, against limits of 1
 for two tiles.
 The full load splits into 42.02 mW for the top and 294.18 mW for the tiles.
 signoff-top-02 had measured 374.91 mW, 3.3% and 31.5% on top-11-route with tile-10.
-Sign-off's figure of signoff-top-03 is on top-15-route (recorded in runs/signoff.csv), and that of
-signoff-tile-07 on tile-13-rebuild.
+Sign-off's figure of signoff-top-07 is on top-25-route before its route repair, and that of
+signoff-tile-09 on tile-15-slew.
 ``make power-ratios`` measures the final netlists that ``make signoff`` leaves, and
 ``signoff run signoff/dabke_tcu.toml`` gives sign-off's figure of the unit.
-
-Open items
-----------
-
-Every item stands in signoff/pending, and each keeps the top from sign-off.
-
-================  ===================================================================================
-item              state
-================  ===================================================================================
-``slack``         The routed top of top-15-route misses setup by 25.5 ps at SS on 2 endpoints, hold
-                  by 18.7 ps at FF on 388 and hold by 11.4 ps at SS on 7 (signoff-top-03).
-``routing``       The route repair of top-19-route ended with one M4 spacing between the stacked
-                  scale macros, which the floorplan now separates (top-19-route).
-``clocks``        16 of the 13,403 clock pins of top-15-route reach 144.5 ps of slew at TT against
-                  60 ps (signoff-top-03), and the ten clock buffers that top-16-eco added are not
-                  routed.
-``flat_clock``    Every flop of the finished top-19-route sees the clock 508.9 to 678.6 ps after the
-                  port at SS, a spread of 169.8 ps, against 600 ps and 100 ps, with the misses on
-                  the top's own branches (top-19-route).
-``flat_timing``   Flat over the finished top-19-route in ``func`` at SS, setup misses by 89.0 ps and
-                  hold by 9.5 ps, and at FF hold by 37.3 ps; in ``shift`` a path from ``scan_en``
-                  to ``scan_out[39]`` across clocks is timed although ``scan_en`` is held at 1, not
-                  yet explained (top-19-route).
-``electrical``    353 data pins of top-15-route exceed the 320 ps slew limit at SS (worst 460.2 ps)
-                  and one output its capacitance limit (signoff-top-03), and the 161 slew buffers
-                  of top-16-eco are not routed.
-``lvs``           top-15-route has 4 shorts among its router violations (signoff-top-03), and no
-                  route has run through since the fixes of top-16-eco and top-17-pdn.
-``drc``           The kit's deck finds 8 markers on top-15-route, at the router's M6 and V5
-                  violations and beside a 256x32 SRAM (signoff-top-03).
-================  ===================================================================================
