@@ -73,6 +73,7 @@
       "+test=errors",
       "+test=reset +seed=1",
       "+test=reset +seed=2",
+      "+test=reset_slot",
       "+test=bist"
     ]
   },

@@ -633,7 +633,7 @@ Testbench
 
 The self-checking testbench ``tb/dabke_tcu_tb.sv`` drives the top's ports and compares every result
 beat with the reference model's.
-Its ten runs are listed in ``design.json``, and the tile is tested where it stands, in all eight
+Its eleven runs are listed in ``design.json``, and the tile is tested where it stands, in all eight
 copies.
 The bench also sees the clock gates through their simulation model (``tb/models/icg_cell.sv``), which
 counts the edges that each instance passes, and finds each gate by its instance name.
@@ -642,8 +642,11 @@ counts the edges that each instance passes, and finds each gate by its instance 
 rule                                                   gates                                            checked
 =====================================================  ===============================================  ==============================
 open on every edge on which its registers are reset    every ``clk`` gate of the top (edges e+3 to      every ``rst_n`` of every run
-(``rst_n`` sampled low on edges e to f)                f+3) and of the tiles (e+5 to f+5), except the
-                                                       core's read data register
+(``rst_n`` sampled low on edges e to f)                f+3), and of the tiles and their root gates
+                                                       (e+5 to f+5), except the core's read data
+                                                       register
+closed up to the edge on which the broadcast is reset  the root gate of every disabled tile             every ``rst_n`` of
+(e+3)                                                                                                   ``reset_slot``
 closed while the unit is idle                          every gate                                       after each case and BIST, and
                                                                                                         at the end of every run
 one edge for each row that enters the stage            L1 to L7 and A1 to A5 of every lane, none in a   every case and the workload
@@ -676,6 +679,10 @@ from a random state                                       six rounds a seed, eac
 in each cycle of a transfer between clocks                ``rst_n``, ``reg_rst_n`` and both together at 0.9 ns steps
                                                           from 0.35 to 44.5 ns after the request of a read, a ``START``
                                                           and a ``CONFIG`` write, each outcome as in :doc:`interface`
+``rst_n`` in each cycle of a slot                         run ``reset_slot``: runs of 2 K-blocks and 3 groups on tile
+                                                          masks 0x01, 0xE9 and 0x16, with results taken one cycle in six,
+                                                          the broadcast ended by the reset on each row of the second
+                                                          slot, and a full run of the same shape after each reset
 no transfer while the logic behind a port is in reset     port mask assertions in every run
 ========================================================  ===============================================================
 

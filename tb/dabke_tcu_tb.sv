@@ -49,9 +49,17 @@ module dabke_tcu_tb;
   localparam string OUTCOME_NAMES[2] = '{"held and acknowledged", "performed once and twice"};
   localparam real SWEEP_STEP_NS = 0.9;
 
+  // A run's second slot is on the column registers 24 to 31 edges after its last image beat. rst_n falls
+  // half a cycle after the edge given by the offset and the top's units are reset 4 edges after it, so
+  // these offsets end the broadcast on each row of that slot.
+  localparam int SLOT_SWEEP_FIRST = 20;
+  localparam int SLOT_SWEEP_LAST = 27;
+
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_PERIODIC = 3;
+  localparam int READY_INTERVAL = 6;
 
   // run options
   string test_name = "";
@@ -246,6 +254,7 @@ module dabke_tcu_tb;
   int ready_mode = READY_HIGH;
   int ready_kind = 0;
   int ready_left = 0;
+  int ready_count = 0;
 
   // refusal windows that the edge process checks
   bit streams_refused = 1'b0;
@@ -394,6 +403,9 @@ module dabke_tcu_tb;
       m_res_axis_tready = 1'b1;
     end else if (ready_mode == READY_LOW) begin
       m_res_axis_tready = 1'b0;
+    end else if (ready_mode == READY_PERIODIC) begin
+      m_res_axis_tready = ready_count % READY_INTERVAL == 0;
+      ready_count++;
     end else begin
       if (ready_left == 0) begin
         ready_kind = $urandom_range(3);
@@ -510,6 +522,7 @@ module dabke_tcu_tb;
   localparam int GATE_TILE = 1;
   localparam int GATE_REGISTER_PORT = 2;
   localparam int GATE_READ_DATA = 3;
+  localparam int GATE_TILE_ROOT = 4;
 
   localparam string STAGE_GATES[STAGES] = '{"u_l1_gate", "u_l2_gate", "u_l3_gate", "u_l4_gate", "u_l5_gate", "u_l6_gate",
                                             "u_l7_gate", "u_add.u_a1_gate", "u_add.u_a2_gate", "u_add.u_a3_gate",
@@ -527,6 +540,7 @@ module dabke_tcu_tb;
   longint stage_mark[$];
   bit gates_found = 1'b0;
   bit tile_gates_found = 1'b0;
+  int tile_root_gate[8] = '{default: -1};
 
   // a variable bound, because Verilator unrolls a loop with a constant one at every call site
   int stage_gate_count = 8 * 4 * STAGES;
@@ -573,6 +587,9 @@ module dabke_tcu_tb;
         gate_kind[i] = GATE_READ_DATA;
       end else if (contains(name, ".u_tile.")) begin
         gate_kind[i] = GATE_TILE;
+      end else if (name.substr(0, 6) == "g_tile[") begin
+        gate_kind[i] = GATE_TILE_ROOT;
+        tile_root_gate[name.substr(7, 7).atoi()] = i;
       end else begin
         gate_kind[i] = GATE_TOP;
       end
@@ -649,6 +666,8 @@ module dabke_tcu_tb;
 
   // With rst_n sampled low on edges e to f, the top's units are reset on edges e+3 to f+3 and the tiles
   // on edges e+5 to f+5, and every gate must pass each edge on which its registers are reset.
+  // The root gate of a tile is placed in the top but clocks only the tile, so it is held to the edges
+  // of the tiles.
   longint gate_edge = 0;
   longint reset_first_edge = -1;
   longint reset_last_edge = -1;
@@ -680,7 +699,9 @@ module dabke_tcu_tb;
       end
       if (gate_edge == reset_first_edge + 4) begin
         for (int i = 0; i < gate_total; i++) begin
-          if (gate_kind[i] == GATE_TILE) reset_mark[i] = clock_gate_activity::passed[i];
+          if (gate_kind[i] == GATE_TILE || gate_kind[i] == GATE_TILE_ROOT) begin
+            reset_mark[i] = clock_gate_activity::passed[i];
+          end
         end
       end
       if (!reset_low && gate_edge == reset_last_edge + 3 && !reset_in_test_mode) begin
@@ -693,6 +714,9 @@ module dabke_tcu_tb;
           expect_gate_edges(GATE_TILE, reset_last_edge - reset_first_edge + 1,
                             $sformatf("tile clock gates through the rst_n of edges %0d to %0d", reset_first_edge,
                                       reset_last_edge));
+          expect_gate_edges(GATE_TILE_ROOT, reset_last_edge - reset_first_edge + 1,
+                            $sformatf("tile root clock gates through the rst_n of edges %0d to %0d",
+                                      reset_first_edge, reset_last_edge));
           reset_windows++;
         end
         reset_first_edge = -1;
@@ -1680,6 +1704,76 @@ module dabke_tcu_tb;
     $display("%0d stream transfers on the edge at which rst_n was seen low or the next", late_transfers);
   endtask
 
+  // rst_n in each cycle of a slot, with a disabled tile beside an enabled one in a column
+  // The run is armed on two full banks and starts with the last image beat, and the result stalls
+  // restart with the image, so every run reaches its slots at the same edge after that beat.
+  task automatic test_reset_slot();
+    string what;
+    longint target;
+    for (int t = 0; t < 8; t++) begin
+      if (gates_found && tile_root_gate[t] < 0) begin
+        fail($sformatf("root clock gate of tile %0d not found", t));
+      end
+    end
+    for (int index = 0; index < cases.size(); index++) begin
+      for (int offset = SLOT_SWEEP_FIRST; offset <= SLOT_SWEEP_LAST; offset++) begin
+        what = $sformatf("case %0d with rst_n sampled %0d edges after the last image beat", index, offset + 1);
+
+        // two full banks and a third group waiting, then START and the image
+        reg_write_word(ADDR_CONFIG, config_of(index));
+        expect_results(index);
+        push_groups(index);
+        while (act_queue.size() > 8 * cases[index].k_blocks) @(core_cb);
+        wait_cycles(10);
+        reg_write_word(ADDR_COMMAND, START);
+        ready_count = 0;
+        ready_mode = READY_PERIODIC;
+        push_image(index, 21 * cases[index].k_blocks);
+        while (wgt_queue.size() > 0) @(core_cb);
+
+        // reset at an edge counted from the last image beat
+        target = wgt_last_edge + offset;
+        do begin
+          @(core_cb);
+          #(clk_period * 0.5);
+        end while (edge_count < target);
+        if (edge_count != target) begin
+          fail($sformatf("%s: reset placed %0d edges late", what, edge_count - target));
+        end
+        for (int t = 0; t < 8; t++) begin
+          if (tile_root_gate[t] >= 0) begin
+            gate_mark[tile_root_gate[t]] = clock_gate_activity::passed[tile_root_gate[t]];
+          end
+        end
+
+        // A disabled tile must not be clocked up to the edge on which the broadcast is reset (e+3),
+        // because a row for the enabled tile of its column may still be on the column registers.
+        fork
+          core_reset(20.0);
+          begin
+            wait_cycles(4);
+            #(clk_period * 0.1);
+            for (int t = 0; t < 8; t++) begin
+              if (!cases[index].tile_enable[t] && tile_root_gate[t] >= 0
+                  && clock_gate_activity::passed[tile_root_gate[t]] != gate_mark[tile_root_gate[t]]) begin
+                fail($sformatf("%s: disabled tile %0d clocked before the broadcast was reset", what, t));
+              end
+            end
+          end
+        join
+        ready_mode = READY_HIGH;
+        #(30.0);
+        if (result_queue.size() != 0 || act_queue.size() != 0 || wgt_queue.size() != 0) begin
+          fail($sformatf("%s: bench traffic not cleared by the reset", what));
+        end
+        expect_register(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, what);
+
+        // the same shape again, in full
+        run_case(index, 1'b1, 2);
+      end
+    end
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     realtime started;
@@ -1789,6 +1883,7 @@ module dabke_tcu_tb;
       end
       "errors": test_errors();
       "reset": test_reset();
+      "reset_slot": test_reset_slot();
       "bist": test_bist();
       default: fail($sformatf("unknown test %s", test_name));
     endcase

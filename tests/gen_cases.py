@@ -694,6 +694,11 @@ def main():
                                 random_case(rng, "reset_full", 3, 2, 0xFF),
                                 random_case(rng, "reset_mixed", 2, 2, 0x5A)])
 
+    # resets during the broadcast, on tile masks that leave a disabled tile beside an enabled one
+    rng = random.Random(1009)
+    write_cases(path("reset_slot"), [random_case(rng, f"reset_slot_{mask:02x}", 2, 3, mask)
+                                     for mask in (0x01, 0xE9, 0x16)])
+
     # after BIST
     rng = random.Random(1008)
     write_cases(path("bist"), [random_case(rng, "bist", 2, 1)])
