@@ -70,7 +70,14 @@ module dabke_tcu (
     wgt_buffer_reset_n <= core_reset_n;
     broadcast_reset_n <= core_reset_n;
     collector_reset_n <= core_reset_n;
-    bank_reset_n <= {2{core_reset_n}};
+  end
+
+  // the two bits of one kept vector register still came out as one flop
+  for (genvar b = 0; b < 2; b++) begin : g_bank_reset
+    (* keep *)
+    always_ff @(posedge clk) begin
+      bank_reset_n[b] <= core_reset_n;
+    end
   end
 
   // register file
