@@ -44,6 +44,7 @@ ci-tile-views: tile-place
 
 ci-early-top: ci-tile-views
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory reset-registers
 	$(SIGNOFF_RUN) signoff/dabke_tcu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(SIGNOFF_OUT)/early-top
 
 # the test command

@@ -3,10 +3,10 @@ CHECKS_VERILATOR = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -W
 CHECKS_ICARUS = iverilog -g2012 -Wno-timescale
 CHECKS_RTL := $(shell cat rtl/files.f)
 
-.PHONY: checks scan-shift-tile scan-shift-top four-state sram-enable
+.PHONY: checks scan-shift-tile scan-shift-top four-state sram-enable reset-registers
 .PHONY: scan-shift-tile-bad scan-shift-top-bad four-state-bad sram-enable-bad
 
-checks: scan-shift-tile scan-shift-top four-state sram-enable
+checks: scan-shift-tile scan-shift-top four-state sram-enable reset-registers
 
 # cell models
 # Yosys derives each cell from its Liberty function. The clock gates have none there and are left out,
@@ -21,6 +21,18 @@ $(CELL_MODELS):
 	mkdir -p $(dir $@)
 	yosys -q -l $(dir $@)yosys.log -p "$(foreach lib,$(CELL_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
+
+# unit reset registers in the top's synthesized netlist
+RESET_CHECK_NETLIST ?= $(TOP_RESULTS)/1_2_yosys.v
+RESET_CHECK_LIBS = $(CELL_LIBS) $(foreach m,fakeram_256x128 fakeram7_256x32,$(ASAP7_LIB_DIR)/$(m).lib) \
+  build/tile/abstract/tcu_tile_slow.lib
+
+reset-registers:
+	@mkdir -p $(CHECKS_BUILD)
+	RESET_CHECK_NETLIST=$(RESET_CHECK_NETLIST) RESET_CHECK_LIBS='$(RESET_CHECK_LIBS)' \
+	  sta -no_init -no_splash -exit scripts/reset_registers.tcl > $(CHECKS_BUILD)/reset_registers.log 2>&1; \
+	  status=$$?; grep '^reset registers\|^  ' $(CHECKS_BUILD)/reset_registers.log; \
+	  grep -q '^reset registers: PASS' $(CHECKS_BUILD)/reset_registers.log && test $$status = 0
 
 # scan shift
 # The newest database of a level is used unless SCAN_TILE_DB or SCAN_TOP_DB names one, with the chain
