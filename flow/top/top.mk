@@ -62,8 +62,13 @@ $(TOP_RESULTS)/5_2_route_raw.odb: $(TOP_RESULTS)/5_1_grt.odb
 	cp $(TOP_RESULTS)/5_2_route.odb $@
 	cp $(TOP_REPORTS)/5_route_drc.rpt $(TOP_REPORTS)/5_route_drc_raw.rpt
 
+# The repair after global routing fixes slew with a margin (percent of the 320 ps limit). Routed
+# without it, every top had 227 to 281 pins over the limit at SS once extracted, from buffers sized on
+# the global route's estimates (signoff-top-07, top-26-route).
+TOP_ROUTE_SLEW_MARGIN ?= 20
+
 top-route: top-cts
-	$(TOP_ORFS) 5_1_grt
+	$(TOP_ORFS) 5_1_grt SLEW_MARGIN=$(TOP_ROUTE_SLEW_MARGIN)
 	$(MAKE) --no-print-directory $(TOP_RESULTS)/5_2_route_raw.odb
 
 $(TOP_RESULTS)/5_2_route_raw.spef: $(TOP_RESULTS)/5_2_route_raw.odb flow/top/eco_extract.tcl
