@@ -35,8 +35,11 @@ where that stands.
      - A root clock gate closed during reset, so a tile kept stale valid bits and weight beat counts.
      - high
      - Every gate's enable is ORed with its domain's reset, and the ``rst_n`` minimum covers the
-       synchronizer and the reset pipeline to the tiles.
-     - Bench run ``reset`` (``rst_n`` mid-run with tiles disabled, then a fresh GEMM), and the bench's
+       synchronizer and the reset pipeline to the tiles. A tile's root gate opens no earlier than the
+       edge on which the tile's input register takes the reset, so a disabled tile takes no row from its
+       frozen state.
+     - Bench runs ``reset`` (``rst_n`` mid-run with tiles disabled, then a fresh GEMM) and
+       ``reset_slot`` (``rst_n`` in each cycle of a slot beside a disabled tile), and the bench's
        check that every gate passes each edge on which its registers are reset, in every run.
    * - L2
      - A registered ``res_ready`` let a tile send after the capture register had filled, so rows were lost
