@@ -980,7 +980,7 @@ clock gating in the top, runs/top-07-trunk.rst).
 The tile's logic has not changed since 40227a3.
 A later change to ``rtl/`` must name, in its commit message, the report, review finding or failing
 test that calls for it.
-Four changes have been made since.
+Six changes have been made since.
 29e879a takes ``m_res_axis_tready`` off the collector's gate enables, as top-09-cts calls for; every
 top from top-10-cts on is built from it.
 The second makes the tile's three shadow-buffer assertions wait for a reset that the tile has seen,
@@ -1001,3 +1001,7 @@ The ready now reaches four registers.
 The change adds two flops and keeps two clock gates in the output stage.
 The top bench passes unchanged, with the same 8,982 cycles for the workload.
 It is first laid out in top-20.
+83b3a15 opens each tile's root gate from the edge on which the tile's input register takes the reset,
+as the bench run ``reset_slot`` calls for, and with 24cad4e keeps the ten unit reset registers and the
+tile reset root as flops of their own, as ``make reset-registers`` calls for.
+Both are first laid out in top-28.
