@@ -81,3 +81,5 @@ signoff-top-07,dabke_tcu,signoff,4c1f987,-0.0517,-0.298,-0.0142,,0,224906,,"top-
 top-26-route,dabke_tcu,route,4c1f987,-0.0292,-0.1492,0.0165,0,0,224906,,"top-26's global route routed in detail at 12 threads: 1 h 43 min 22.8 GB, 0 violations at iteration 6; flat on its own extraction SS 514.9 to 610.7 spread 95.8 (FF 363.8 to 457.0, 93.1): the top's own flops 514.9 to 594.8, tiles 2 and 3 up to 610.7 (west branch coupling); func SS setup -29.2 (s_act_axis_tvalid into act loader index) hold +16.5, FF hold -19.1 (3.182 ns); shift SS +154.9/+8.0; route repair session run (97 pads, 969 hold buffers), not routed"
 top-27-grt,dabke_tcu,global route,2ad81e6,-0.0363,-0.1320,0.0056,0,,224906,,"top-26's placement with the project's clock nets at twice the spacing (445 nets); tree 8 min GRT 59 min at 3 threads no overflow, flow -27.5/+8.0; flat at GRT SS 513.1 to 588.7 spread 75.5, FF 365.6 to 418.9 spread 53.3; func SS setup -36.3 (s_wgt_axis_tready, scan_in[24]) hold +5.6, FF hold -4.6 (estimates)"
 top-27-route,dabke_tcu,route,2ad81e6,0.0092,0.0,0.0042,0,0,224906,,"top-27's global route routed in detail at 12 threads: 0 violations after an eighth iteration, 3 h 42 min 29.9 GB; violations by iteration 24702 2562 1507 76 17 16 16 0, iterations 4 to 6 took 1 h 23 min (top-26 10 min), half of them beside clk_tiles_left against supply via stacks; the spacing rule then limited to M5 to M7 (a31af82); flat on its own extraction SS 488.7 to 565.5 spread 76.7 (inside 600/100), tiles within 15.5 ps; FF 351.8 to 405.7 spread 53.9; func SS setup +9.2 hold +4.2, FF hold -5.8 (4 SRAM ce_in of bank 0)"
+tile-16-rebuild,tcu_tile,route,cd1b2b3,0.0303,,0.0021,0,0,15790,,the tile built again from synthesis into an empty build folder (make NUM_CORES=8 tile-views 65 min); detailed route 18 min 17 s 0 violations; flow setup +30.3 ps after the ECO (2 SLVT swaps)
+signoff-tile-10,tcu_tile,signoff,cd1b2b3,0.0433,0,0.0020,,0,15790,,tile-16-rebuild: SIGNOFF PASS 28 passed; the same figures as signoff-tile-09: clock-pin slew 53.4 ps TT; port skew 18.4 ps; IR 0.47% VDD; power 30.8 mW; 43 min at -j 4
