@@ -83,3 +83,4 @@ top-27-grt,dabke_tcu,global route,2ad81e6,-0.0363,-0.1320,0.0056,0,,224906,,"top
 top-27-route,dabke_tcu,route,2ad81e6,0.0092,0.0,0.0042,0,0,224906,,"top-27's global route routed in detail at 12 threads: 0 violations after an eighth iteration, 3 h 42 min 29.9 GB; violations by iteration 24702 2562 1507 76 17 16 16 0, iterations 4 to 6 took 1 h 23 min (top-26 10 min), half of them beside clk_tiles_left against supply via stacks; the spacing rule then limited to M5 to M7 (a31af82); flat on its own extraction SS 488.7 to 565.5 spread 76.7 (inside 600/100), tiles within 15.5 ps; FF 351.8 to 405.7 spread 53.9; func SS setup +9.2 hold +4.2, FF hold -5.8 (4 SRAM ce_in of bank 0)"
 tile-16-rebuild,tcu_tile,route,cd1b2b3,0.0303,,0.0021,0,0,15790,,the tile built again from synthesis into an empty build folder (make NUM_CORES=8 tile-views 65 min); detailed route 18 min 17 s 0 violations; flow setup +30.3 ps after the ECO (2 SLVT swaps)
 signoff-tile-10,tcu_tile,signoff,cd1b2b3,0.0433,0,0.0020,,0,15790,,tile-16-rebuild: SIGNOFF PASS 28 passed; the same figures as signoff-tile-09: clock-pin slew 53.4 ps TT; port skew 18.4 ps; IR 0.47% VDD; power 30.8 mW; 43 min at -j 4
+top-28-grt,dabke_tcu,global route,cd1b2b3,0.0003,,0.0080,0,,224906,,"top built from synthesis on the mended reset RTL (tile root gates, eleven unit reset flops) with signoff-tile-10 and a 20% slew margin after global routing; 12 threads: place 12 min tree 5 min (49 clones 2899 hold buffers) GRT 59 min no overflow, flow +0.3/+8.0; flat at GRT SS 503.4 to 589.4 spread 86.0, FF 357.8 to 429.5 spread 71.7; func SS setup -22.8 (m_res_axis_tvalid) hold -18.4 (weight loader inputs), FF hold -9.6 (estimates)"
