@@ -107,7 +107,11 @@ dict for {name mean} $means {
            && [string match BUF* [[$driver getMaster] getName]]} {
       set moved [$driver findITerm A]
       set pin_arrival [get_property [get_pins [$driver getName]/A] arrival_max_rise]
-      set driver [[clock_tiles::driver [$moved getNet]] getInst]
+      set upper [clock_tiles::driver [$moved getNet]]
+      if {$upper eq ""} {
+        break
+      }
+      set driver [$upper getInst]
     }
     set best ""
     set best_gain 0.0
@@ -120,7 +124,12 @@ dict for {name mean} $means {
       if {$best_gain >= $late - $pad_delay / 2} {
         break
       }
-      set driver [[clock_tiles::driver $best] getInst]
+      # the root's input is driven by the clock port, and nothing lies above it
+      set upper [clock_tiles::driver $best]
+      if {$upper eq ""} {
+        break
+      }
+      set driver [$upper getInst]
     }
     if {$best ne ""} {
       $moved disconnect
