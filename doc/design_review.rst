@@ -96,7 +96,10 @@ where that stands.
        tiles' branch (runs/top-26-route.rst). top-27, with the project's clock nets at twice the
        spacing, routed and extracted before any repair: 488.7 to 565.5 ps at SS, spread 76.7 ps
        and 351.8 to 405.7 ps at FF, spread 53.9 ps (runs/top-27-grt.rst), inside the window at both
-       corners. Stays failing until the repaired and finished top passes.
+       corners. top-28, rebuilt from synthesis on the mended reset RTL, routed and extracted before any
+       repair: 486.1 to 556.7 ps at SS, spread 70.6 ps, and 348.2 to 411.8 ps at FF, spread 63.7 ps,
+       in func and shift (runs/top-28-route.rst). Stays failing until the repaired and finished top
+       passes.
    * - B2
      - A 90 um spine left no room for the macros and the horizontal buses.
      - high

@@ -4,7 +4,7 @@ Dabke-TCU integration
 ``dabke_tcu`` is a 2:4-sparse FP8 tensor unit for ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C).
 It multiplies blocks of 32 E4M3 activations by compressed 2:4 weight blocks, applies both E8M0 block
 scales and returns FP32 rows, with a peak of 1,024 dense-equivalent MACs per cycle.
-It is a hardened block of 670.68 x 335.34 um (224,906 um2, top-27-route) that holds eight hardened
+It is a hardened block of 670.68 x 335.34 um (224,906 um2, top-28-route) that holds eight hardened
 tiles ``tcu_tile`` of 153.90 x 102.60 um (15,790 um2, tile-15-slew) and twelve SRAM macros, with every
 signal port on its west edge.
 
@@ -26,7 +26,7 @@ facing the spine, which holds the SRAMs and the shared logic.
 ==========================  ==================================================================
 item                        value
 ==========================  ==================================================================
-die of ``dabke_tcu``        670.68 x 335.34 um, 2:1, spine 130.14 um (top-27-route)
+die of ``dabke_tcu``        670.68 x 335.34 um, 2:1, spine 130.14 um (top-28-route)
 die of ``tcu_tile``         153.90 x 102.60 um, 1.5:1 (tile-15-slew)
 signal routing              M2 to M7 at the top, M2 to M6 in the tile
 supply only                 M8 and M9
@@ -131,24 +131,24 @@ to.
 The top delays its own flops to the tiles' mean arrival, so the registers on both sides of a tile
 boundary see no skew of note.
 
-The latest flat figures, with the tile of signoff-tile-09, are these:
+The latest flat figures, with the tile of signoff-tile-10, are these:
 
 =======================================  ======================  ======================  ===============
 figure                                   SS                      FF                      run
 =======================================  ======================  ======================  ===============
-every flop of the unit, routed           488.7 to 565.5 ps       351.8 to 405.7 ps       top-27-route
-spread, routed                           76.7 ps                 53.9 ps                 top-27-route
-the tiles' flops, routed                 488.7 to 549.0 ps       not measured            top-27-route
-the top's own flops, routed              494.0 to 565.5 ps       not measured            top-27-route
-every flop at global route (estimate)    513.1 to 588.7 ps       365.6 to 418.9 ps       top-27-grt
-spread at global route (estimate)        75.5 ps                 53.3 ps                 top-27-grt
-tile pin to its registers, mean          181.2 ps                130.0 ps                signoff-tile-09
-tile port register skew                  18.4 ps                 not measured            signoff-tile-09
+every flop of the unit, routed           486.1 to 556.7 ps       348.2 to 411.8 ps       top-28-route
+spread, routed                           70.6 ps                 63.7 ps                 top-28-route
+the tiles' flops, routed                 486.1 to 556.4 ps       348.5 to 411.8 ps       top-28-route
+the top's own flops, routed              493.2 to 556.7 ps       348.2 to 409.4 ps       top-28-route
+every flop at global route (estimate)    503.4 to 589.4 ps       357.8 to 429.5 ps       top-28-route
+spread at global route (estimate)        86.0 ps                 71.7 ps                 top-28-route
+tile pin to its registers, mean          181.2 ps                130.0 ps                signoff-tile-10
+tile port register skew                  18.4 ps                 not measured            signoff-tile-10
 =======================================  ======================  ======================  ===============
 
 The routed figures are from the top's own extraction before its route repair.
-Every flop lies inside the window at both corners, the tiles' within 15.5 ps of each other, and the
-latest are bank 0's data registers.
+Every flop lies inside the window at both corners, and the tiles of the western column see the clock
+about 25 ps after those of the eastern one.
 
 The ``clk`` port and ``rst_n`` share one band of the west edge, between the weight stream above and
 the activation stream below.

@@ -468,6 +468,10 @@ every flop of the unit             513.1 to 588.7  flat, global route, the proje
                                                    twice the spacing (top-27, estimate)
 every flop of the unit             488.7 to 565.5  flat, routed and extracted, before the route
                                                    repair (top-27)
+every flop of the unit             503.4 to 589.4  flat, global route, the mended reset RTL
+                                                   (top-28, estimate)
+every flop of the unit             486.1 to 556.7  flat, routed and extracted, before the route
+                                                   repair (top-28)
 =================================  ==============  ================================================
 
 The nets of the project's own clock buffers (the tiles' branch, the spine's trunk, H-tree and pads)

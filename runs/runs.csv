@@ -84,3 +84,5 @@ top-27-route,dabke_tcu,route,2ad81e6,0.0092,0.0,0.0042,0,0,224906,,"top-27's glo
 tile-16-rebuild,tcu_tile,route,cd1b2b3,0.0303,,0.0021,0,0,15790,,the tile built again from synthesis into an empty build folder (make NUM_CORES=8 tile-views 65 min); detailed route 18 min 17 s 0 violations; flow setup +30.3 ps after the ECO (2 SLVT swaps)
 signoff-tile-10,tcu_tile,signoff,cd1b2b3,0.0433,0,0.0020,,0,15790,,tile-16-rebuild: SIGNOFF PASS 28 passed; the same figures as signoff-tile-09: clock-pin slew 53.4 ps TT; port skew 18.4 ps; IR 0.47% VDD; power 30.8 mW; 43 min at -j 4
 top-28-grt,dabke_tcu,global route,cd1b2b3,0.0003,,0.0080,0,,224906,,"top built from synthesis on the mended reset RTL (tile root gates, eleven unit reset flops) with signoff-tile-10 and a 20% slew margin after global routing; 12 threads: place 12 min tree 5 min (49 clones 2899 hold buffers) GRT 59 min no overflow, flow +0.3/+8.0; flat at GRT SS 503.4 to 589.4 spread 86.0, FF 357.8 to 429.5 spread 71.7; func SS setup -22.8 (m_res_axis_tvalid) hold -18.4 (weight loader inputs), FF hold -9.6 (estimates)"
+top-28-route,dabke_tcu,route,cd1b2b3,-0.0041,-0.0079,-0.0165,0,0,224906,,"top-28's global route routed in detail at 12 threads: 0 violations after iteration 6 (24313 2399 1379 32 15 15 0), 1 h 54 min 22.4 GB; flat on its own extraction SS 486.1 to 556.7 spread 70.6, FF 348.2 to 411.8 spread 63.7, func and shift; func SS setup -4.1 (collector result slots) hold -16.5, FF hold -12.5, shift hold -3.0 SS -6.6 FF (weight loader inputs); route repair session: 31 slew misses before, 161 pads removed 32 added 54 hoists 344 slew and 3488 hold buffers, +1.7/+8.0 in its view, 11365 nets, not routed"
+signoff-top-08,dabke_tcu,signoff,cd1b2b3,-0.0041,-0.0095,-0.0114,,0,224906,48751,"top-28-route as routed before repair, filled and finished with tile-16 merged; signoff run --only with 20 checks (no drc, coverage, mutants, rtl, equiv, crossings, gatesim): SIGNOFF FAIL 17 passed; clocks failed only on its stale pending row (clock-pin slew 24.9 ps TT, port skew 26.9 ps; row removed); slack setup -4.1 SS (3), hold -4.5 SS -5.8 TT -11.4 FF (26); electrical 31 pins at SS (351.7 ps); IR VDD 1.69% VSS 1.46%; power 365.0 mW; bench and goals pass"

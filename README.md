@@ -9,60 +9,49 @@ The unit peaks at 1,024 dense-equivalent MACs per cycle.
 
 ![The routed top, metal layers M2 to M6: eight tiles above and below the spine, whose horizontal buses run on M6 (pink)](runs/dabke_tcu_routed.png)
 
-The picture is the top of top-25 as its detailed route left it (0 router violations, before the
-route repair), filled and finished with the signed-off tile of tile-15-slew merged, drawn from its GDS
-by flow/tile/plot_layout.py up to M6 (the supply straps on M7 to M9 would cover the die).
+The picture is the top of top-28 as its detailed route left it (0 router violations, before the
+route repair), filled and finished with the signed-off tile of tile-16-rebuild merged, drawn from its
+GDS by flow/tile/plot_layout.py up to M6 (the supply straps on M7 to M9 would cover the die).
 The routed tile is in runs/tcu_tile_routed.png (run tile-15-slew, metal layers M2 to M6).
 
 The design is not signed off.
 The tile is signed off at its measured outline, 153.90 x 102.60 um (15,790 um2), with the project's
-own clock tree (SIGNOFF PASS, signoff-tile-09 on tile-15-slew at 4808f65): every gate is cloned to
-groups of at most 16 registers and fanned out from the clock pin in two BUFx24 levels, its
-registers see the clock 181.2 ps after the pin at SS on average, and the route stage repairs slew
-with a 10% margin, without which the rebuilt tile had 36 pins over the limit at FF
-(runs/tile-15-slew.rst).
+own clock tree: SIGNOFF PASS in signoff-tile-10 on tile-16-rebuild (cd1b2b3), a rebuild into an empty
+build folder that gave the same figures as signoff-tile-09 on tile-15-slew (+43.3 ps setup at SS,
++2.0 ps hold at FF, registers 181.2 ps after the clock pin at SS).
+Every gate is cloned to groups of at most 16 registers and fanned out from the clock pin in two
+BUFx24 levels, and the route stage repairs slew with a 10% margin (runs/tile-15-slew.rst).
 
-The top was rebuilt from its synthesis as top-24 and top-25 (a3c86a4, 56f495c) with both weight
-buffer channels 20 um wide instead of 12 um (the western one had taken every violation of the
-route repair's passes on top-21), the tiles' clock branch 2 um above the SRAMs (ffe3799), clock
-gates split at the SRAMs between their registers, and the spine's gates seated at a register and
-held before the tree builder.
-top-25's detailed route ended with 0 violations (1 h 34 min at twelve threads), and its tiles'
-branch lies on M6 and M7 throughout (runs/top-25-route.rst).
-Sign-off's layout checks on that route as it came, before any route repair (signoff-top-07, no drc
-and no RTL checks), pass lvs, IR (1.69% VDD, 1.46% VSS against the top's 1.9% share), power and
-11 others, find the route clean (routing failed only on its stale pending row, now removed), and
-fail on setup (-51.7 ps at SS, 18 endpoints, into the activation loader's
-gate enable), hold (-14.2 ps at FF, 195 endpoints), data slew (227 pins at SS), clock-pin slew
-(186.7 ps at TT on nine of weight buffer 2's read registers east of their macro) and port skew
-(95.6 ps against 50 ps on one register of result slot 0), runs/signoff-top-07.rst.
-Flat over the unit on that route's own extraction, every flop sees the clock 522.2 to 661.9 ps after
-the port at SS (spread 139.7 ps); the latest are the few registers that lie far from their gate's
-other loads.
-top-26 (4c1f987) gives each of those a clone of its own. Routed in detail (0 violations) and
-extracted, before any repair, every flop of the unit sees the clock 514.9 to 610.7 ps after the port
-at SS (spread 95.8 ps; 93.1 ps at FF): the top's own flops lie within 514.9 to 594.8 ps, and only
-tiles 2 and 3 pass 600 ps, their pins 37 ps after the eastern tiles' from coupling on the western
-half of the tiles' branch, which runs beside the activation stream's nets on M6
-(runs/top-26-route.rst, runs/top-25-route.rst).
-top-27 (2ad81e6) gives the project's own clock nets the stock tree's root rule, twice the minimum
-spacing: 513.1 to 588.7 ps at SS at global route (estimates, runs/top-27-grt.rst).
-top-27's detailed route ended with 0 violations, but took 3 h 42 min, 1 h 23 min of it on 16 to 17
-violations near the supply's via stacks (runs/top-27-grt.rst); from a31af82 the spacing rule holds on
-M5 to M7 only.
-Flat on top-27-route's own extraction before any repair, every flop of the unit sees the clock 488.7
-to 565.5 ps after the port at SS (spread 76.7 ps) and 351.8 to 405.7 ps at FF (53.9 ps), the tiles
-within 15.5 ps of each other: the first routed top inside the window at both corners.
-Its func timing passes at SS (+9.2 ps setup, +4.2 ps hold) and misses hold at FF by 5.8 ps on four
-SRAM enables; its shift figures, the route repair and a sign-off on it are still to come.
-The route repair (eco_repair.tcl with eco_clock.tcl, then eco_route.tcl) has been run only as far as
-its repair session on top-26 (runs/top-26-route.rst); none of its results is routed yet.
+The top is top-28 (cd1b2b3), built from synthesis on RTL in which each tile's root gate opens from the
+edge on which the tile's input register takes the reset, and the ten unit reset registers and the tile
+reset root are flops of their own (`make reset-registers`).
+Its repair after global routing fixes slew with a 20% margin, and the project's clock nets take twice
+the minimum spacing on M5 to M7.
+At global route (estimates, runs/top-28-route.rst), flat over the unit with signoff-tile-10's tile,
+every flop sees the clock 503.4 to 589.4 ps after the port at SS (spread 86.0 ps) and 357.8 to
+429.5 ps at FF (71.7 ps); func setup misses by 22.8 ps at SS on the stream outputs behind the core
+reset synchronizer, and hold by 18.4 ps at SS and 9.6 ps at FF into the weight loader's input
+registers.
+Its detailed route ended with 0 violations after 1 h 54 min at twelve threads (top-27: 3 h 42 min).
+Flat on its own extraction before any repair, every flop sees the clock 486.1 to 556.7 ps after the
+port at SS (spread 70.6 ps) and 348.2 to 411.8 ps at FF (63.7 ps), in func and shift, so the unit's
+clock window is met.
+Sign-off's layout checks on that route as it came, filled and finished before any route repair
+(signoff-top-08, no drc and no RTL checks but the bench), pass clocks, lvs, IR, power, bench and 12
+others, and miss setup by 4.1 ps at SS on three of the collector's result slot bits, hold by 11.4 ps
+at FF on 26 weight loader input registers, and data slew on 31 pins at SS (worst 351.7 ps; top-25
+had 227).
+The route repair's session on it ends at +1.7 ps setup and +8.0 ps hold in its own view with one
+slew miss, but its 11,365 changed nets have not been routed (runs/top-28-route.rst).
 
-The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and four changes have been made since for
-reports: 29e879a (the result stream's ready off two gate enables), the tile's assertions waiting for
-a reset seen (no logic change), ec8edb2 (the BIST compare enable and expected pattern registered
-beside each macro group, laid out in top-18-route), and 7c29915 (the result slots, for
-signoff-top-04's setup miss, laid out in top-20).
+The previous top, top-27 (2ad81e6, before those RTL changes), read 488.7 to 565.5 ps at SS on its
+own extraction, and its detailed route took 3 h 42 min (runs/top-27-grt.rst).
+The route repair (eco_repair.tcl with eco_clock.tcl, then eco_route.tcl) has not been routed on a top
+since top-21.
+The open items are listed in signoff/pending.
+
+The RTL is frozen at 238a0ac (doc/spec.rst, RTL freeze), and six changes have been made since, each
+for a report or a failing test.
 
 ## Targets
 
@@ -73,19 +62,19 @@ from its clock tree are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sustained throughput, K = 1,024 GEMM | at least 921.6 MACs per cycle | 933.94 (8,982 cycles) | bench workload, 238a0ac and signoff-tile-05 |
-| core clock at SS, tile | 1.0 GHz | +43.3 ps setup at SS, +2.0 ps hold at FF, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-09 (tile-15-slew), 4808f65 |
+| core clock at SS, tile | 1.0 GHz | +43.3 ps setup at SS, +2.0 ps hold at FF, every mode and corner, routed and extracted; SIGNOFF PASS | signoff-tile-10 (tile-16-rebuild), cd1b2b3; signoff-tile-09 (tile-15-slew), 4808f65 |
 | core clock at SS, top (tree) | 1.0 GHz | +0.9 ps after repair in the flow's view with the project's spine tree; flat -13.6 ps setup at SS, -1.0 ps hold at FF, -74.3 ps hold in shift (estimates, miss) | top-13-cts, 5005667 |
-| core clock at SS, top (global route) | 1.0 GHz | -10.0 ps setup and +8.0 ps hold after repair in the flow's view; flat -7.8 ps setup (the register port's config gate enables) and +7.5 ps hold at SS, -1.4 ps hold at FF on the global routes (estimates, miss) | top-26 at global route, 4c1f987 |
-| core clock at SS, top (routed) | 1.0 GHz | before the route repair: -51.7 ps setup at SS (s_act_axis_tvalid into the activation loader's gate enable, 18 endpoints), -14.2 ps hold at FF (195), TT passes (miss), flat -48.3 ps setup at SS and -14.2 ps hold at FF; top-26 before the route repair, flat: -29.2 ps setup at SS, -19.1 ps hold at FF (miss); after the route repair (top-19-route): -85.9 ps setup at SS, -37.3 ps hold at FF (miss) | signoff-top-07 on top-25-route, 56f495c's layout; make flat-timing on top-25-route's and top-26-route's (4c1f987) extractions; signoff-top-04 on top-19-route, 50bd39e |
+| core clock at SS, top (global route) | 1.0 GHz | +0.3 ps setup and +8.0 ps hold after repair in the flow's view; flat -22.8 ps setup at SS (m_res_axis_tvalid behind the core reset synchronizer), -18.4 ps hold at SS and -9.6 ps at FF (the weight loader's input registers) on the global routes (estimates, miss) | top-28 at global route, cd1b2b3 |
+| core clock at SS, top (routed) | 1.0 GHz | before the route repair: -4.1 ps setup at SS (3 endpoints, the collector's result slots), hold -4.5 ps at SS, -5.8 ps at TT and -11.4 ps at FF (26 endpoints behind s_wgt_axis_tdata), the same in shift (miss); flat -4.1 ps setup and -16.5 ps hold at SS, -12.5 ps hold at FF (miss); after the route repair (top-19-route): -85.9 ps setup at SS, -37.3 ps hold at FF (miss) | signoff-top-08 on top-28-route, cd1b2b3; make flat-timing on top-28-route's extraction; signoff-top-04 on top-19-route, 50bd39e |
 | tile utilization | 58% | 57.4% of the core after routing (153.90 x 102.60 um, 15,790 um2 against the 15,800 um2 goal) | signoff-tile-09 (tile-15-slew), 4808f65; make tile-floorplan-check on tile-13-rebuild |
 | channels between tiles | at most 10 um | 9.972 um, all six | make tile-floorplan-check, top-18 tree |
-| clock insertion delay | at most 600 ps | tile alone 181.2 ps mean at SS after its pin (signoff-tile-09); the whole unit 514.9 to 610.7 ps flat at SS on top-26's route before repair, the top's own flops 514.9 to 594.8 ps and tiles 2 and 3 up to 610.7 ps (miss by 10.7 ps); 488.7 to 565.5 ps on top-27's route before repair, at SS (met, before the route repair) | signoff-tile-09; make flat-clock on top-26-route, 4c1f987 (runs/top-26-route.rst), and on top-27-route, 2ad81e6 (runs/top-27-grt.rst) |
-| clock skew | within 100 ps | tile alone 40.3 ps (signoff-tile-09); the whole unit 95.8 ps at SS and 93.1 ps at FF flat on top-26's route before repair (met); 76.7 ps at SS and 53.9 ps at FF on top-27's route before repair (met) | signoff-tile-09; make flat-clock on top-26-route, 4c1f987, and top-27-route, 2ad81e6 |
+| clock insertion delay | at most 600 ps | tile alone 181.2 ps mean at SS after its pin (signoff-tile-10); the whole unit 486.1 to 556.7 ps flat at SS and 348.2 to 411.8 ps at FF on top-28's route before repair, in func and shift (met, before the route repair) | signoff-tile-10; make flat-clock on top-28-route, cd1b2b3 (runs/top-28-route.rst) |
+| clock skew | within 100 ps | tile alone 40.3 ps (signoff-tile-10); the whole unit 70.6 ps at SS and 63.7 ps at FF flat on top-28's route before repair (met, before the route repair) | signoff-tile-10; make flat-clock on top-28-route, cd1b2b3 |
 | SLVT share at each level | at most 28% | tile 8.3% (routed), top 8.1% (finished) | make slvt-share on tile-13-rebuild and top-19-route |
-| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.47% (VDD), 0.45% (VSS); top 1.69% (VDD), 1.46% (VSS) on top-25's route before repair, estimates on the SRAMs' typical views; the sum per rail 2.16% and 1.91% | signoff-tile-09, 4808f65; signoff-top-07 on top-25-route, 56f495c |
+| static IR drop | 3% at 1.25 x (tile share 0.5%, top 1.9%) | tile 0.47% (VDD), 0.45% (VSS); top 1.69% (VDD), 1.46% (VSS) on top-28's route before repair, estimates on the SRAMs' typical views; the sum per rail 2.16% and 1.91% | signoff-tile-10, cd1b2b3; signoff-top-08 on top-28-route, cd1b2b3 |
 | idle standard-cell power | at most 15% of full load | 8.1% (27.38 of 336.20 mW at TT) on the finished netlist of top-19-route with tile-13-rebuild | make power-ratios, power-01, 91c4217 |
 | two of eight tiles busy | at most 40% of full load | 35.0% (117.61 mW) on the same netlists | make power-ratios, power-01, 91c4217 |
-| tile power, workload | none | 30.8 mW at TT | signoff-tile-09, 4808f65 |
+| tile power, workload | none | 30.8 mW at TT | signoff-tile-10, cd1b2b3 |
 | flops behind clock gates | at least 95% | tile 99.6%, top 98.8%, unit 99.8% | make gated-share on tile-13-rebuild and top-19-route |
 | SRAM enabled only with an access | every cycle | 0 unused enables on all twelve macros (idle, BIST, workload, masked runs) | make sram-enable, ec8edb2 |
 | BIST of the twelve SRAMs from the register port | passes, a fault reported in its macro | pass (BIST_FAIL 0, BIST_DONE read 5,145 clk cycles after the acknowledge of the BIST_START write) on the final netlist of top-19-route, and a stuck bit in macro 7 reported in that macro alone (each of the twelve in turn on top-18-route) | make bist-gate on top-19-route; bist-gate-01, 92e6595 |
@@ -97,13 +86,10 @@ from its clock tree are estimates.
 | mutants, tile | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | mutants-03, 43ae10b |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | top fe33cde (861 lines, 329 branches), signoff-tile-05; coverage passes in signoff-tile-06 |
 
-The tile is signed off: SIGNOFF PASS in signoff-tile-09 at its 153.90 x 102.60 um outline (worst
-clock-pin slew 53.4 ps at TT against 60 ps, hold +2.0 ps at FF).
 The top's latest full sign-off (runs/signoff-top-04.rst, on top-19-route after its route repair)
 passes drc, lvs, clocks and 17 other checks, and is open on slack, electrical and routing.
-Sign-off's layout checks on top-25 before its route repair (runs/signoff-top-07.rst) pass IR, lvs
-and power, find the route clean, and fail on slack, data slew, clock-pin slew and port skew.
-The open items are listed in signoff/pending.
+The latest layout checks on a top are signoff-top-08, on top-28-route before its route repair
+(runs/signoff-top-08.rst).
 
 ## Tools
 
