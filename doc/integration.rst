@@ -207,8 +207,8 @@ The levels share 2.4% of the supply at the workload's power (3% at 1.25 times).
 =============  =====  ==============  ==============  =============================================
 level          limit  VDD             VSS             run
 =============  =====  ==============  ==============  =============================================
-``tcu_tile``   0.5%   0.47%           0.45%           signoff-tile-09, on tile-15-slew
-``dabke_tcu``  1.9%   1.69%           1.46%           signoff-top-07, on top-25-route before its
+``tcu_tile``   0.5%   0.47%           0.45%           signoff-tile-10, on tile-16-rebuild
+``dabke_tcu``  1.9%   1.69%           1.46%           signoff-top-08, on top-28-route before its
                                                       route repair (estimates)
 =============  =====  ==============  ==============  =============================================
 
@@ -371,9 +371,9 @@ workload               standard cells of the unit   SRAMs (estimate)  of full lo
 full load              336.20 mW                    34.30 mW                        power-01
 idle                   27.38 mW                     1.55 mW           8.1%          power-01
 two tiles busy         117.61 mW                    33.92 mW          35.0%         power-01
-sign-off workload      365.4 mW, whole unit                                         signoff-top-07
+sign-off workload      365.0 mW, whole unit                                         signoff-top-08
                        (estimate)
-sign-off workload      30.8 mW, one tile                                            signoff-tile-09
+sign-off workload      30.8 mW, one tile                                            signoff-tile-10
 =====================  ===========================  ================  ============  ====================
 
 The three workloads of power-01 were measured by ``make power-ratios`` on the finished netlist and
@@ -381,7 +381,7 @@ extraction of top-19-route with the tile of tile-13-rebuild, against limits of 1
 for two tiles.
 The full load splits into 42.02 mW for the top and 294.18 mW for the tiles.
 signoff-top-02 had measured 374.91 mW, 3.3% and 31.5% on top-11-route with tile-10.
-Sign-off's figure of signoff-top-07 is on top-25-route before its route repair, and that of
-signoff-tile-09 on tile-15-slew.
+Sign-off's figure of signoff-top-08 is on top-28-route before its route repair, and that of
+signoff-tile-10 on tile-16-rebuild.
 ``make power-ratios`` measures the final netlists that ``make signoff`` leaves, and
 ``signoff run signoff/dabke_tcu.toml`` gives sign-off's figure of the unit.

@@ -107,13 +107,14 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, `signoff run --only lock,design,bench,coverage,mutants` at
 both levels, the tile's flow through global placement with the project's flow checks, the floorplan
-check, and `signoff run --early` on both levels.
+check, the top's synthesis with the unit reset register check (`make reset-registers`), and
+`signoff run --early` on both levels.
 On a smaller machine, `make ci CI_JOBS=1 SIGNOFF_JOBS=2 TILE_CORES=2 NUM_CORES=2` runs the same parts
 one after another on two threads.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off at both
-levels and then the project's own checks (`make own-checks`: scan shift, four-state reset, SRAM
-enables, SLVT and gated shares, tile floorplan, flat timing, flat clock, the power ratios and BIST
+levels and then the project's own checks (`make own-checks`: scan shift, four-state reset, unit
+reset registers, SRAM enables, SLVT and gated shares, tile floorplan, flat timing, flat clock, the power ratios and BIST
 on the final netlist).
 Set `build` as a link to a scratch folder before a long run.
 
